@@ -375,9 +375,36 @@ area. The macros are listed below, with their sizes from the kit's LEF.
    Total                                                                   1.590 mm2
    ===========  ===================================  ====================  ===============
 
-With a cell area A, the core is (A + 1.590) / 0.62 mm2 and its width is
-sqrt(1.6 (A + 1.590) / 0.62) mm. For the 1.9 mm2 of cells of the statement
-of work (estimate), the core is 5.63 mm2, about 3,000 by 1,875 um.
+The outline was derived once from the frozen netlist (section 14.1), with
+1.428 mm2 of standard cells entering placement and the 1.590 mm2 of macros.
+At 62% they need a core of 4.868 mm2. The core height is a whole number of
+3.78 um rows plus one bank height, so that a bank flush with the north edge
+stands on a row boundary, and the core width is a whole number of 0.48 um
+sites. The margins are three rows at the north and south edges and 34 sites
+at the east and west edges, which makes the die 1.6 to 1. The width moves
+in steps of one site, so the ratio can be held to 1.6 within 0.0003. The
+figures are given in the table below.
+
+.. table:: Fixed outline
+
+   ==================================  ==============================
+   Figure                              Value
+   ==================================  ==============================
+   Core                                2792.64 x 1743.11 um (403 rows)
+   Core area                           4.868 mm2
+   Margins, north and south            11.34 um
+   Margins, east and west              16.32 um
+   Die                                 2825.28 x 1765.79 um
+   Die area                            4.989 mm2
+   Die width to height                 1.60001
+   Starting utilization                62.0%
+   ==================================  ==============================
+
+These numbers are set in the flow's settings and are not recomputed from a
+netlist, so the abstract that the chip places stays where it is when an ECO
+adds cells. The floorplan check holds the starting utilization of the
+design entering placement to 62% within 0.5 points, and the die to these
+numbers and to 1.6 to 1 within 0.0003.
 
 10.2 Macro placement
 --------------------
@@ -559,9 +586,9 @@ change of the RTL needs a reason from a report, a review or a failing test.
    Standard-cell area entering         1.428 mm2 (scan flip-flops)
    placement
    Macro area                          1.590 mm2
-   Starting utilization                62.1%
-   Core                                2791.20 x 1743.11 um
-   Die                                 2811.36 x 1765.79 um
+   Starting utilization                62.0%
+   Core                                2792.64 x 1743.11 um
+   Die                                 2825.28 x 1765.79 um
    ==================================  ======================
 
 

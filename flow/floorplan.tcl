@@ -76,41 +76,31 @@ puts "scan replacement: $swapped registers"
 set dbu         [$block getDbUnitsPerMicron]
 set cell_area   0.0
 set macro_area  0.0
-set bank_height 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    if {[$master getName] eq $bank_master} {
-      set bank_height [expr {double([$master getHeight]) / $dbu}]
-    }
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 
-# The core height is a whole number of rows plus one bank, so that a bank
-# flush with the north edge stands on a row boundary.
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {sqrt($core_area * $core_aspect)}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set bank_rows   [expr {round(($core_width / $core_aspect - $bank_height) / $row_height)}]
-set core_height [expr {$bank_rows * $row_height + $bank_height}]
-set die_width   [expr {$core_width + 2 * $core_margin_x}]
-set die_height  [expr {$core_height + 2 * $core_margin_y}]
+set core_width  [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y \
-                   [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+                   [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 
 puts [format "cell area      %10.0f um2" $cell_area]
 puts [format "macro area     %10.0f um2" $macro_area]
 puts [format "core           %10.2f x %.2f um" $core_width $core_height]
 puts [format "die            %10.2f x %.2f um" $die_width $die_height]
-puts [format "utilization    %10.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts [format "aspect         %10.4f" [expr {$core_width / $core_height}]]
+puts [format "utilization    %10.4f" $utilization]
+puts [format "die aspect     %10.4f" [expr {$die_width / $die_height}]]
 
 # ----------------------------------------------------------------------
 # Tracks

@@ -41,10 +41,14 @@ set rc_script       $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # Floorplan
 # ----------------------------------------------------------------------
 
-set core_utilization    0.62
-set core_aspect         1.6
-set core_margin_x       10.08
+# Fixed outline of the frozen netlist, derived in the specification's
+# floorplan section. An ECO adds cells inside it and never moves it.
+set die_width           2825.28
+set die_height          1765.79
+set core_margin_x       16.32
 set core_margin_y       11.34
+set core_utilization    0.62
+set die_aspect          1.6
 set site_name           CoreSite
 set site_width          0.48
 set row_height          3.78

@@ -5,8 +5,9 @@
 
 source flow/settings.tcl
 
-set utilization_tolerance 0.01
-set aspect_tolerance      0.01
+# Tolerances of the specification's outline
+set utilization_tolerance 0.005
+set aspect_tolerance      0.0003
 set misses                0
 
 proc miss {message} {
@@ -140,7 +141,7 @@ foreach inst [$start_block getInsts] {
 set core_area [expr {([$die dx] / $dbu - 2 * $core_margin_x) * ([$die dy] / $dbu - 2 * $core_margin_y)}]
 set utilization [expr {$area / $core_area}]
 if {abs($utilization - $core_utilization) > $utilization_tolerance} {
-  miss [format "starting utilization %.4f, target %.2f +- %.2f" $utilization $core_utilization $utilization_tolerance]
+  miss [format "starting utilization %.4f, target %.3f +- %.3f" $utilization $core_utilization $utilization_tolerance]
 } else {
   pass [format "starting utilization %.4f" $utilization]
 }
@@ -154,18 +155,29 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set die   [$block getDieArea]
 
+# The outline is fixed, so the die must be exactly the settings' one.
+set dbu   [$block getDbUnitsPerMicron]
+set fixed_width  [expr {round($die_width * $dbu)}]
+set fixed_height [expr {round($die_height * $dbu)}]
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$die dx] != $fixed_width || [$die dy] != $fixed_height} {
+  miss [format "die %.2f x %.2f um at (%.2f, %.2f), fixed outline %.2f x %.2f um at the origin" \
+          [um [$die dx]] [um [$die dy]] [um [$die xMin]] [um [$die yMin]] $die_width $die_height]
+} else {
+  pass [format "die %.2f x %.2f um, %.0f um2" [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}]]
+}
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - $die_aspect) > $aspect_tolerance} {
+  miss [format "die outline %.5f:1, target %.1f:1 +- %.4f" $aspect $die_aspect $aspect_tolerance]
+} else {
+  pass [format "die outline %.5f:1" $aspect]
+}
+
 # The DEF keeps no core box, and its rows stop short of the north banks,
 # so the core is the die less the margins of the settings.
-set dbu   [$block getDbUnitsPerMicron]
 set core  [odb::Rect]
 $core init [expr {[$die xMin] + round($core_margin_x * $dbu)}] [expr {[$die yMin] + round($core_margin_y * $dbu)}] \
            [expr {[$die xMax] - round($core_margin_x * $dbu)}] [expr {[$die yMax] - round($core_margin_y * $dbu)}]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($aspect - $core_aspect) > $aspect_tolerance * $core_aspect} {
-  miss [format "core outline %.4f:1, target %.1f:1" $aspect $core_aspect]
-} else {
-  pass [format "core outline %.4f:1 (%.2f x %.2f um)" $aspect [um [$core dx]] [um [$core dy]]]
-}
+pass [format "core %.2f x %.2f um" [um [$core dx]] [um [$core dy]]]
 
 # ----------------------------------------------------------------------
 # Macros and keep-outs

@@ -114,3 +114,15 @@ max    = 8
 figure = "lane_cycles"
 value  = "bench_candidate_cycles * bench_lanes"
 max    = 184000
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 62% starting utilization of the frozen netlist (1.428 mm2 of cells
+# entering placement and 1.590 mm2 of macros) gives a core of 4.87 mm2,
+# and the die of a 1.6:1 outline about 4.96 mm2.
+[[goal]]
+figure = "die_area_um2"
+min    = 4930000
+max    = 5000000
