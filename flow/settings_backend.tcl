@@ -33,7 +33,7 @@ set hold_margin         0.1
 # Sign-off's extraction gave slews up to 10% above the flow's estimate
 set slew_margin         15
 # The ECO aims past what sign-off's extraction took from the flow's
-set eco_hold_margin     0.04
+set eco_hold_margin     0.1
 set eco_setup_margin    0.15
 set cts_setup_margin    0.0
 
