@@ -3,9 +3,15 @@
 # Sign-off configuration of the flat level
 # ----------------------------------------------------------------------
 
-include  = "signoff/leine_acq.limits.toml"
+include  = ["signoff/leine_acq.limits.toml", "signoff/decks_$decks.toml"]
 design   = "design.json"
 patience = 3
+
+# The routine runs leave the kit's extra DRC rules out, as the command does
+# in a release of over 10,000 cells. They take over an hour on this die and
+# run in a run of their own, with -D decks=extra and --only drc.
+[vars]
+decks = "routine"
 
 [files]
 synth = "build/synth/leine_acq.v"
@@ -126,15 +132,6 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan twins after the floorplan and the chains stitched after global placement"
-
-# ----------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------
-
-# The extra rules take over an hour on a die of this size and are left to
-# the release run.
-[decks]
-extra_rules = false
 
 # ----------------------------------------------------------------------
 # Structure
