@@ -33,7 +33,7 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 include tools/tools.mk
 
-.PHONY: all views view synth equiv equiv-final signoff floorplan place cts route eco finish trunk-report clock-report route-check check model bench clean ci scan-sim x-sim aged-timing aged-timing-placed FORCE
+.PHONY: all views views-check pin-table view synth equiv equiv-final signoff floorplan place cts route eco finish trunk-report clock-report route-check check model bench clean ci scan-sim x-sim aged-timing aged-timing-placed FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -160,19 +160,57 @@ route-check: $(FLOW_OUT)/$(FINISH_STAGE).odb
 # Hand-off views
 # ----------------------------------------------------------------------
 
-VIEWS_DIR := $(FLOW_OUT)/views
+VIEWS_DIR    := $(FLOW_OUT)/views
+VIEW_MODES   := func shift
+VIEW_CORNERS := slow typ fast
 
-$(eval $(call stamp,views,$(FLOW_OUT)/$(FINISH_STAGE).odb $(SDC_FILES) flow/views.tcl $(BACKEND_COMMON),FINISH_STAGE=$(FINISH_STAGE)))
+$(eval $(call stamp,views,$(FLOW_OUT)/$(FINISH_STAGE).odb $(FLOW_OUT)/leine_acq.gds $(FLOW_OUT)/leine_acq.def $(SDC_FILES) flow/views.tcl $(BACKEND_COMMON),FINISH_STAGE=$(FINISH_STAGE)))
 
 views: $(VIEWS_DIR)/manifest.txt
 
-# One session a corner. The slow session also writes the LEF and the SDC.
+# The parasitics are extracted from the DEF by OpenROAD, as sign-off's are.
+# The netlist and abstract take one session, each mode's constraints one,
+# and each mode and corner's timing model one.
 $(VIEWS_DIR)/manifest.txt: export FINISH_STAGE := $(FINISH_STAGE)
-$(VIEWS_DIR)/manifest.txt: $(STAMP_DIR)/views.md5 $(FLOW_OUT)/leine_acq.gds
+$(VIEWS_DIR)/manifest.txt: $(STAMP_DIR)/views.md5
+	rm -rf $(VIEWS_DIR) $(FLOW_OUT)/views_work
 	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=slow $(call run_layout_script,flow/views.tcl,$(FLOW_OUT)/views_slow.log)
-	VIEW_CORNER=typ $(call run_layout_script,flow/views.tcl,$(FLOW_OUT)/views_typ.log)
-	VIEW_CORNER=fast $(call run_layout_script,flow/views.tcl,$(FLOW_OUT)/views_fast.log)
+	cp $(FLOW_OUT)/leine_acq.gds $(VIEWS_DIR)/
+	VIEW_STEP=parasitics FLOW_OUT=$(FLOW_OUT) openroad -no_init -threads $(THREADS) -exit flow/views.tcl \
+	  > $(FLOW_OUT)/views_parasitics.log 2>&1 || { tail -20 $(FLOW_OUT)/views_parasitics.log; exit 1; }
+	VIEW_STEP=layout $(call run_layout_script,flow/views.tcl,$(FLOW_OUT)/views_layout.log)
+	for mode in $(VIEW_MODES); do \
+	  VIEW_STEP=sdc VIEW_MODE=$$mode $(call run_layout_script,flow/views.tcl,$(FLOW_OUT)/views_sdc_$$mode.log); \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_STEP=model VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	      $(call run_layout_script,flow/views.tcl,$(FLOW_OUT)/views_$${mode}_$$corner.log); \
+	  done; \
+	done
+	VIEW_STEP=manifest VIEW_MODES="$(VIEW_MODES)" FLOW_OUT=$(FLOW_OUT) tclsh flow/views.tcl
+
+# The models against the routed netlist at both corners. VIEWS_CHECK_MODELS
+# points the check at another folder of models.
+VIEWS_CHECK_DIR    ?= $(FLOW_OUT)/views_check
+VIEWS_CHECK_MODELS ?= $(VIEWS_DIR)
+
+views-check: $(VIEWS_DIR)/manifest.txt
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	for mode in $(VIEW_MODES); do \
+	  for corner in slow fast; do \
+	    for side in netlist model; do \
+	      CHECK_STEP=$$side CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	        CHECK_DIR=$(VIEWS_CHECK_DIR) CHECK_MODELS=$(VIEWS_CHECK_MODELS) \
+	        $(call run_layout_script,scripts/check_views.tcl,$(VIEWS_CHECK_DIR)/$${side}_$${mode}_$$corner.log); \
+	    done; \
+	  done; \
+	done
+	CHECK_STEP=report CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	  $(call run_layout_script,scripts/check_views.tcl,$(VIEWS_CHECK_DIR)/report.log)
+	tail -n 1 $(VIEWS_CHECK_DIR)/report.log
+
+pin-table: $(VIEWS_DIR)/manifest.txt
+	$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/leine_acq.lef doc/pin_table.rst
 
 # ----------------------------------------------------------------------
 # Checks
