@@ -40,8 +40,9 @@ foreach {layer width} $trunk_rule_width {
 #               within a via's footprint on its layer, a narrow landing
 #               of at most landing_limit on a trunk layer at a via, and
 #               the jogs below the trunk layers within stack_margin of a
-#               pin of the net, where a stack steps aside or enters a
-#               macro pin on its own layer
+#               pin of the net, or inside the outline of the standard
+#               cell that owns the pin, where a stack steps aside or
+#               enters a macro pin on its own layer
 #   pin access  narrow wire on Metal4 or Metal5, at most pin_stub_limit
 #               long, from a via stack at a cell pin, or from a clock
 #               port, to the first wire at trunk width, or lying within
@@ -98,6 +99,19 @@ proc pin_boxes {net {margin 0}} {
   return $boxes
 }
 
+# A jog between the pin's stack and the trunk's first via can run across
+# the buffer's own outline, clear of the trunk layers.
+proc cell_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      lappend boxes [box_of [$inst getBBox]]
+    }
+  }
+  return $boxes
+}
+
 # ----------------------------------------------------------------------
 # Trunk nets
 # ----------------------------------------------------------------------
@@ -140,7 +154,7 @@ foreach net $trunks {
     lappend misses "not routed"
   } else {
     set ports [port_boxes $net]
-    set stack_regions [pin_boxes $net $stack_margin]
+    set stack_regions [concat [pin_boxes $net $stack_margin] [cell_boxes $net]]
 
     # Via footprints by layer, and those of the stacks on cell pins
     array unset footprints
