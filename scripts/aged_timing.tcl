@@ -98,8 +98,10 @@ if {$parasitics eq "extracted"} {
   read_verilog $final_netlist
   link_design $design
   set ::clock_tree_built 1
-  read_sdc $constraints/$mode.sdc
-  set_propagated_clock [all_clocks]
+
+  # The parasitics go in ahead of the constraints, because the port budgets
+  # count from the register whose extracted clock arrival is nearest the
+  # mean, and that register is chosen as the constraints are read.
   dict for {corner name} $corners {
     set spef $spef_dir/$name.spef
     if {![file exists $spef]} {
@@ -107,6 +109,8 @@ if {$parasitics eq "extracted"} {
     }
     read_spef -corner $corner $spef
   }
+  read_sdc $constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
   set annotation $out_dir/${mode}_annotation.rpt
   report_parasitic_annotation -report_unannotated > $annotation
   set handle [open $annotation r]
