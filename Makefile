@@ -33,7 +33,7 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 include tools/tools.mk
 
-.PHONY: all views views-check pin-table view synth equiv equiv-final signoff floorplan place cts route eco finish trunk-report clock-report route-check check model bench clean ci scan-sim x-sim aged-timing aged-timing-placed FORCE
+.PHONY: all views views-check pin-table view synth equiv equiv-final signoff floorplan place cts route eco finish trunk-report clock-report route-check check model bench clean ci scan-sim x-sim aged-timing aged-timing-placed timing-record power-corners FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -251,6 +251,19 @@ aged-timing:
 aged-timing-placed: $(FLOW_OUT)/place.def
 	AGED_PARASITICS=estimated AGED_DEF=$< AGED_OUT=$(NETCHECK_DIR)/aged_placed \
 	  openroad -no_init -threads 4 -exit scripts/aged_timing.tcl
+
+# Worst paths by group, exceptions and clock skew of the sign-off run in
+# SIGNOFF_OUT, in sessions of one thread, three at a time
+timing-record:
+	TIMING_RECORD_OUT=build/timing_record TIMING_RECORD_JOBS=3 \
+	  openroad -no_init -threads 1 -exit scripts/timing_record.tcl
+
+# Power at every corner in both modes, on the run named by SIGNOFF_OUT
+POWER_OUT ?= build/power_corners
+
+power-corners:
+	POWER_OUT=$(POWER_OUT) POWER_THREADS=2 \
+	  openroad -no_init -threads 2 -exit scripts/power_corners.tcl
 
 # ----------------------------------------------------------------------
 # Integration
