@@ -231,7 +231,8 @@ A transfer is one read or one write of a 32-bit register. The master raises
 stable until the transfer completes. The transfer completes in the
 ``reg_clk`` cycle in which ``r_req`` and ``r_ack`` are both 1. ``r_ack`` is 1
 for one cycle per transfer. For a read, ``r_rdata`` holds the data in that
-cycle. For a write, ``r_rdata`` carries no meaning.
+cycle. For a write, ``r_rdata`` carries no meaning. Outside a reset,
+``r_rdata`` changes only in a cycle in which ``r_ack`` is 1.
 
 In the cycle after ``r_ack`` the master may drop ``r_req``, or keep it high
 with new ``r_write``, ``r_addr`` and ``r_wdata`` for the next transfer.

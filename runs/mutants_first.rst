@@ -61,3 +61,6 @@ on record.
    ``candidate_abandoned`` never reset                         the simulation starts from zeros, where the
                                                                pulse is already 0
    ==========================================================  ==============================================
+
+No test catches any of these five yet. The sequences tried for each on a
+later testbench are listed in Second mutant analysis, section 3.

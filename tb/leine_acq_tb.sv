@@ -44,7 +44,7 @@ module leine_acq_tb;
   localparam logic [31:0] CASE_TAG    = 32'h4C41_4331;
   localparam int          CASE_WORDS  = 306;
   localparam int          LOAD_WORDS  = 512;
-  localparam int          MAX_CASES   = 16;
+  localparam int          MAX_CASES   = 32;
   localparam int          MAX_PLAN    = 256;
   localparam logic [15:0] NO_PLAN      = 16'hFFFF;
   localparam real         RESET_NS    = 80.0;
@@ -619,6 +619,7 @@ module leine_acq_tb;
   real         last_ack_time = 0.0;
   bit          transfer_done     = 1'b0;
   logic [31:0] transfer_rdata    = '0;
+  logic [31:0] rdata_before      = '0;
 
   always @(posedge reg_clk) begin : register_monitor
     if (!rst_n || !reg_rst_n) reg_release_edges = 2;
@@ -629,8 +630,11 @@ module leine_acq_tb;
       if (r_ack === 1'b1 && !r_req) fail("r_ack without a request");
       if (r_ack === 1'b1 && ack_before) fail("r_ack high for more than one cycle");
       if (r_ack === 1'b1 && !r_write && $isunknown(r_rdata)) fail("r_rdata unknown on a read acknowledge");
+      if (reg_release_edges == 0 && r_ack !== 1'b1 && r_rdata !== rdata_before)
+        fail($sformatf("r_rdata changed from %h to %h without r_ack", rdata_before, r_rdata));
     end
     ack_before = (r_ack === 1'b1);
+    rdata_before = r_rdata;
     if (r_req && r_ack === 1'b1) begin
       transfer_done     = 1'b1;
       transfer_rdata    = r_rdata;
@@ -1346,6 +1350,40 @@ module leine_acq_tb;
     model_reg[ADDR_CTRL] = 32'h1;
     wait_quiet(2 * candidate_limit(built_mask), "settings");
     check_config("settings: final");
+
+    lanes_in_turn();
+  endtask
+
+  // Every built lane computes the peak pair once, on a template that fills
+  // every bit of the reference multipliers. The enabled lanes are a run of
+  // neighbours in which the target lane has the rank that takes the pair,
+  // and the run is kept as long as possible to keep the candidates short.
+  task automatic lanes_in_turn();
+    int index;
+    int pair;
+    int enabled;
+    int rank;
+    logic [63:0] record;
+    settings_t set;
+    index  = find_case("template_full_range");
+    record = case_record(index);
+    pair   = 16 * int'(record[53:50]) + int'(record[57:54]);
+    arm_watchdog(2 * lanes);
+
+    for (int lane = 0; lane < lanes; lane++) begin
+      enabled = lanes;
+      rank    = pair % enabled;
+      while (enabled > 1 && (rank > lane || enabled - 1 - rank > lanes - 1 - lane)) begin
+        enabled--;
+        rank = pair % enabled;
+      end
+      set = case_settings(index);
+      set.lane_en = 8'(((1 << enabled) - 1) << (lane - rank));
+      program_config(set, index, 1'b1);
+      void'(send_plan(index, 2'(lane), set));
+      wait_quiet(candidate_limit(set.lane_en),
+                 $sformatf("settings: pair %0d on lane %0d of LANE_EN %h", pair, lane, set.lane_en));
+    end
   endtask
 
   // ====================================================================
@@ -1453,6 +1491,8 @@ module leine_acq_tb;
     int strong_case;
     int product_case;
     int noise_case;
+    int index;
+    int id;
     settings_t set;
     power_up(0);
     arm_watchdog(4 + lanes);
@@ -1488,6 +1528,25 @@ module leine_acq_tb;
     program_config(set, noise_case, 1'b1);
     void'(send_plan(noise_case, case_channel(noise_case), set));
     wait_quiet(candidate_limit(set.lane_en), "clip: noise");
+
+    // sums that saturate in one bank only, for each bank
+    arm_watchdog(12);
+    for (int bank = 0; bank < 8; bank++) begin
+      index = find_case($sformatf("clip_bank%0d", bank));
+      program_config(case_settings(index), index, 1'b1);
+      void'(send_case(index, case_channel(index)));
+      wait_quiet(candidate_limit(built_mask), $sformatf("clip: sums of bank %0d", bank));
+    end
+
+    // a core reset late in a saturating candidate, then a clean one
+    id = send_case(index, case_channel(index));
+    wait_plan_complete(id, 20000);
+    wait_cycles(3 * pass_cycles(built_mask) / 4 + test_random(1000));
+    pulse_resets(1'b1, 1'b0);
+    index = find_case("template_full_range");
+    program_config(case_settings(index), index, 1'b1);
+    void'(send_case(index, case_channel(index)));
+    wait_quiet(candidate_limit(built_mask), "clip: clean candidate after a core reset");
   endtask
 
   // ====================================================================
@@ -1650,6 +1709,23 @@ module leine_acq_tb;
     poll_status(32'h1, 32'h1, 40, "reset_reg: engine idle 40 cycles after an abandon");
     check_counters("reset_reg: abandoned in the drain");
     program_config(case_settings(base), base, 1'b1);
+
+    // the core reset one clk edge behind a register reset that abandons a
+    // candidate, so that the two overlap before the abandon is counted
+    third = send_case(base, 2'd0);
+    wait_plan_complete(third, 20000);
+    wait_cycles(1000 + test_random(1000));
+    abandon_candidate(third);
+    assert_resets(1'b0, 1'b1);
+    @(posedge clk);
+    assert_resets(1'b1, 1'b0);
+    #(RESET_NS);
+    release_resets(1'b1, 1'b1);
+    status_read(status);
+    if (status !== 32'h3) fail($sformatf("reset_reg: STATUS %h after overlapping resets, expected 00000003", status));
+    check_config("reset_reg: defaults after overlapping resets");
+    check_counters("reset_reg: after overlapping resets");
+    program_config(case_settings(base), base, 1'b1);
     void'(send_case(base, 2'd1));
     wait_quiet(candidate_limit(built_mask), "reset_reg");
   endtask
@@ -1658,16 +1734,20 @@ module leine_acq_tb;
   // Test: resets against register transfers
   // ====================================================================
 
-  // Starts a reset in the given reg_clk cycle of a transfer and checks the outcome.
-  task automatic reset_in_transfer(input bit core, input bit register, input bit write, input int at_cycle);
+  // Starts a reset in the given cycle of a transfer and checks the outcome. The
+  // cycle counts reg_clk cycles from the request, at a random phase, or with
+  // in_clk set, clk cycles from the reg_clk edge that takes the request.
+  task automatic reset_in_transfer(input bit core, input bit register, input bit write, input int at_cycle,
+                                   input bit in_clk);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] data;
     logic [31:0] value;
     real reset_time;
     bit done_early;
+    // A value apart from the one held and the reset value, so that a lost write shows.
     value = {28'h0, 4'(test_random(15) + 1)};
-    if (value == model_reg[ADDR_SCALE]) value = value ^ 32'h1;
+    while (value == model_reg[ADDR_SCALE] || value == 32'd8) value = value % 32'd15 + 32'd1;
     old_value = write ? model_reg[ADDR_SCALE] : model_reg[ADDR_LANE_EN];
     reset_time = 0.0;
     fork
@@ -1676,9 +1756,16 @@ module leine_acq_tb;
         else reg_read(ADDR_LANE_EN, data);
       end
       begin
-        @(posedge reg_clk);
-        repeat (at_cycle) @(posedge reg_clk);
-        #(1.0 + test_random(3700) / 100.0);
+        if (in_clk) begin
+          wait (r_req === 1'b1);
+          @(posedge reg_clk);
+          repeat (at_cycle) @(posedge clk);
+          #(clk_period / 4.0);
+        end else begin
+          @(posedge reg_clk);
+          repeat (at_cycle) @(posedge reg_clk);
+          #(1.0 + test_random(3700) / 100.0);
+        end
         assert_resets(core, register);
         reset_time = $realtime;
         #(RESET_NS);
@@ -1691,17 +1778,19 @@ module leine_acq_tb;
     if (write) begin
       if (!(done_early && register)) model_reg[ADDR_SCALE] = value;
       reg_expect(ADDR_SCALE, model_reg[ADDR_SCALE],
-                 $sformatf("SCALE after a write met reset %0d%0d in cycle %0d", core, register, at_cycle));
+                 $sformatf("SCALE after a write met reset %0d%0d in %s cycle %0d", core, register,
+                           in_clk ? "clk" : "reg_clk", at_cycle));
     end else begin
       new_value = done_early ? old_value : model_reg[ADDR_LANE_EN];
       if (data !== new_value)
-        fail($sformatf("read of LANE_EN met reset %0d%0d in cycle %0d: returned %h, expected %h", core, register,
-                       at_cycle, data, new_value));
+        fail($sformatf("read of LANE_EN met reset %0d%0d in %s cycle %0d: returned %h, expected %h", core,
+                       register, in_clk ? "clk" : "reg_clk", at_cycle, data, new_value));
     end
   endtask
 
   task automatic test_reset_reg_port();
     logic [31:0] status;
+    logic [31:0] value;
     int base;
     power_up(0);
     arm_watchdog(2);
@@ -1713,10 +1802,35 @@ module leine_acq_tb;
       for (int write = 0; write < 2; write++) begin
         for (int at = 0; at < 14; at++) begin
           if (model_reg[ADDR_LANE_EN] == {24'h0, built_mask}) config_write(ADDR_LANE_EN, 32'h0000_005B, 1'b1, 0);
-          reset_in_transfer(kind[0], kind[1], write[0], at);
+          reset_in_transfer(kind[0], kind[1], write[0], at, 1'b0);
           reg_expect(ADDR_ID, {16'h4C41, 12'h0, 4'(lanes)}, "ID after a reset in a transfer");
         end
       end
+    end
+
+    // the same from every clk cycle of a transfer, the port idle at the request
+    for (int kind = 1; kind < 4; kind++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int at = 0; at < 32; at++) begin
+          if (model_reg[ADDR_LANE_EN] == {24'h0, built_mask}) config_write(ADDR_LANE_EN, 32'h0000_005B, 1'b1, 0);
+          repeat (6) @(posedge reg_clk);
+          reset_in_transfer(kind[0], kind[1], write[0], at, 1'b1);
+        end
+      end
+    end
+
+    // a request in the first reg_clk cycle after each reset ends
+    for (int kind = 1; kind < 4; kind++) begin
+      if (model_reg[ADDR_LANE_EN] == {24'h0, built_mask}) config_write(ADDR_LANE_EN, 32'h0000_00A6, 1'b1, 0);
+      repeat (6) @(posedge reg_clk);
+      pulse_resets(kind[0], kind[1]);
+      reg_expect(ADDR_LANE_EN, model_reg[ADDR_LANE_EN], $sformatf("read in the first cycle after reset %0d", kind));
+      repeat (6) @(posedge reg_clk);
+      pulse_resets(kind[0], kind[1]);
+      value = (model_reg[ADDR_SCALE] + 32'(test_random(15)) + 32'd1) & 32'hF;
+      reg_write(ADDR_SCALE, value);
+      model_reg[ADDR_SCALE] = value;
+      reg_expect(ADDR_SCALE, value, $sformatf("write in the first cycle after reset %0d", kind));
     end
 
     // a clear of CORE_RESET, read as 1 just before, that meets a core reset
@@ -1831,6 +1945,8 @@ module leine_acq_tb;
     load_case("tie_mirror");
     load_case("threshold_equal");
     load_case("threshold_above");
+    load_case("template_full_range");
+    for (int bank = 0; bank < 8; bank++) load_case($sformatf("clip_bank%0d", bank));
   endtask
 
   initial begin : run

@@ -148,6 +148,80 @@ def real_window(rng, settings, planted):
         samples.append((2048 * units, 0))
     return template, samples
 
+
+def template_window(rng, settings, planted, amplitude, spread):
+    # Template over the full 8-bit range, so that every part of the
+    # reference multipliers carries bits. The burst has one sample a symbol,
+    # the template entry itself, on the planted chirp.
+    template = [(rng.below(256) - 128, rng.below(256) - 128) for _ in range(model.SYMBOLS)]
+    template[0] = (127, -128)
+    template[1] = (-128, 127)
+    carrier = rng.below(TURN)
+    t0, b0, r0 = planted
+    start = t0 * settings.tstep
+    gain = amplitude / 128
+
+    samples = []
+    for n in range(model.WINDOW):
+        clean_i = clean_q = 0
+        offset = n - start
+        if 0 <= offset < BURST_LEN and offset % 4 == 0:
+            ref_i, ref_q = template[offset // 4]
+            angle = 2 * math.pi * ((chirp_phase(n, settings, b0, r0) + carrier) & model.PHASE_MASK) / TURN
+            clean_i = model.round_half_up(gain * (ref_i * math.cos(angle) - ref_q * math.sin(angle)))
+            clean_q = model.round_half_up(gain * (ref_i * math.sin(angle) + ref_q * math.cos(angle)))
+        samples.append((clamp16(clean_i + rng.noise(spread)), clamp16(clean_q + rng.noise(spread))))
+    return template, samples
+
+
+TONE_REFERENCE = (100, 37)
+
+
+def tone_window(rng, settings, planted, amplitude, spread):
+    # A tone on bin b0 over the whole window with RATE_STEP 0, so that only
+    # hypotheses of that bin add up. The carrier turns every product to 45
+    # degrees, where I and Q saturate together.
+    template = [TONE_REFERENCE] * model.SYMBOLS
+    reference_angle = math.atan2(TONE_REFERENCE[1], TONE_REFERENCE[0]) / (2 * math.pi)
+    carrier = int(round((reference_angle + 0.125) * TURN))
+    b0 = planted[1]
+    samples = []
+    for n in range(model.WINDOW):
+        phase = chirp_phase(n, settings, b0, 8) + carrier
+        clean_i, clean_q = polar(amplitude, phase)
+        samples.append((clamp16(clean_i + rng.noise(spread)), clamp16(clean_q + rng.noise(spread))))
+    return template, samples
+
+
+def clipped_banks(settings, template, samples):
+    # Banks (p mod 8) in which some accumulation saturates, and whether
+    # any product does
+    banks = set()
+    product_clip = False
+    for t in range(model.OFFSETS):
+        sum_i = [0] * model.PAIRS
+        sum_q = [0] * model.PAIRS
+        for k in range(model.SYMBOLS):
+            n = t * settings.tstep + 4 * k
+            bin_term, rate_term = model.phase_terms(n, settings.bin_step, settings.rate_step)
+            ref_i, ref_q = template[k]
+            products = {}
+            for p in range(model.PAIRS):
+                index = model.phase_index(bin_term, rate_term, p & 15, p >> 4)
+                if index not in products:
+                    products[index] = model.product(samples[n][0], samples[n][1], ref_i, ref_q,
+                                                     index, settings.scale)
+                out_i, out_q, clip = products[index]
+                product_clip |= clip
+                if k == 0:
+                    sum_i[p], sum_q[p] = out_i, out_q
+                    continue
+                sum_i[p], clip_i = model.saturate(sum_i[p] + out_i)
+                sum_q[p], clip_q = model.saturate(sum_q[p] + out_q)
+                if clip_i or clip_q:
+                    banks.add(p % 8)
+    return banks, product_clip
+
 # ----------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------
@@ -215,7 +289,17 @@ CASES = [
          "burst", (8, 7, 9), 1000, 12, 0),
     Case("threshold_above", 25, 2, Settings(3, 8, 101000, 3200, None),
          "burst", (8, 7, 9), 1000, 12, 1),
+
+    # template over the full 8-bit range, peak at pair 15 and not clipped
+    Case("template_full_range", 26, 1, Settings(3, 12, 109000, 2900, THRESHOLD),
+         "template", (4, 15, 0), 16000, 12, None),
 ]
+
+# Only the sums of bank j saturate, and no product does, so the clip flag
+# comes from the accumulation of that bank alone
+for bank in range(8):
+    CASES.append(Case("clip_bank%d" % bank, 30 + bank, bank % 4, Settings(1, 8, 104858, 0, THRESHOLD),
+                      "tone", (0, 8 + bank, 0), 4300, 4, None))
 
 
 def build_window(case):
@@ -224,6 +308,10 @@ def build_window(case):
         return burst_window(rng, case.settings, case.planted, case.level, case.spread)
     if case.kind == "mirror":
         return real_window(rng, case.settings, case.planted)
+    if case.kind == "template":
+        return template_window(rng, case.settings, case.planted, case.level, case.spread)
+    if case.kind == "tone":
+        return tone_window(rng, case.settings, case.planted, case.level, case.spread)
     template = reference_symbols(rng)[0]
     if case.kind == "noise":
         return template, noise_window(rng, case.spread)
@@ -239,7 +327,7 @@ def expected_peak(case, result):
     # planted hypothesis, or the one that must win a tie
     if case.kind == "zero":
         return 0
-    if case.kind in ("burst", "tie"):
+    if case.kind in ("burst", "tie", "template"):
         return model.hypothesis_index(*case.planted)
     if case.kind == "mirror":
         t, b, r = case.planted
@@ -257,7 +345,7 @@ def check_ties(case, result):
     elif case.kind == "mirror":
         t, b, r = case.planted
         expected = sorted([model.hypothesis_index(t, b, r), model.hypothesis_index(t, 16 - b, 16 - r)])
-    elif case.kind in ("clip", "impulse"):
+    elif case.kind in ("clip", "impulse", "tone"):
         expected = winners
     else:
         expected = [result.hypothesis]
@@ -281,8 +369,13 @@ def build(case):
     if peak is not None and result.hypothesis != peak:
         raise AssertionError("%s: peak %s, planted %s"
                              % (case.name, model.split_hypothesis(result.hypothesis), case.planted))
-    if (case.kind in ("clip", "impulse")) != result.clipped:
+    if (case.kind in ("clip", "impulse", "tone")) != result.clipped:
         raise AssertionError("%s: clip flag %d" % (case.name, result.clipped))
+    if case.kind == "tone":
+        banks, product_clip = clipped_banks(active, template, samples)
+        if product_clip or banks != {case.planted[1] % 8}:
+            raise AssertionError("%s: sums clip in banks %s, products clip %d"
+                                 % (case.name, sorted(banks), product_clip))
     runner_up, ties = check_ties(case, result)
 
     words = model.case_words(active, template, samples, case.channel, result.record)
