@@ -626,7 +626,14 @@ pass. The scripts cover what the command does not measure:
   reset;
 - scripts/aged_timing, which times the extracted netlist at the slow and
   fast corners with the 1.113 late cell derate, reports the derate in force
-  and fails on negative slack.
+  and fails on negative slack;
+- the timing record, which lists the worst paths by group, the endpoints of
+  each exception and the clock spread, and fails where its slacks or counts
+  differ from the sign-off run's;
+- the power at every corner and mode, which fails where its slow-corner
+  figure differs from sign-off's by more than 2%;
+- the hand-off views, and the check of their timing models against the
+  routed netlist at the slow and fast corners.
 
 The block is one flat level, so no timing across levels is needed. The
 workload run of the testbench prints ``FIGURE candidate_cycles N`` and

@@ -57,6 +57,8 @@ step route_results make route-check
 step trunks make trunk-report THREADS="$THREADS"
 step clock_tree make clock-report THREADS="$THREADS"
 step equivalence make equiv-final THREADS="$THREADS"
+step views make views THREADS="$THREADS"
+step view_models make views-check THREADS="$THREADS"
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"
