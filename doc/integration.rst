@@ -40,11 +40,31 @@ edge.
 Inside the block the ``clk`` insertion delay is at most 3.0 ns and the skew
 at most 0.6 ns over every sink, macros included, at the slow corner with OCV
 and aging. The chip balances its clock tree to the channelizer and the
-demodulators against this insertion delay, so that their registers see the
+demodulators against the insertion delay, so that their registers see the
 clock edge at the same time as the mean arrival inside the block. The
-measured insertion delay is given by the insertion report of the hand-off
-run, and the Liberty views include it in their arcs. A first estimate is
-about 2 ns.
+measured figures of the release layout are given in the following table,
+from the whole sign-off run of commit ``905a3f1``, from the clock report
+of the flow's extraction and from the timing record of that run.
+
+.. table:: Clock insertion and skew, slow corner
+
+   ===========================================  =================  ===============
+   Figure                                       Value              Source
+   ===========================================  =================  ===============
+   Insertion delay, mean over the flip-flops    2.226 ns           Sign-off run
+   Insertion delay, latest sink                 2.397 ns           Clock report
+   Insertion delay, latest sink, sign-off SPEF  2.526 ns           Timing record
+   Spread over the flip-flops                   0.230 ns           Timing record
+   Spread over every sink, macros included      0.432 ns           Clock report
+   Spread over every sink, sign-off SPEF        0.383 ns           Timing record
+   Skew figure of sign-off (flip-flops)         0.212 ns           Sign-off run
+   Lead of the bank macros                      0.232 to 0.249 ns  Timing record
+   ===========================================  =================  ===============
+
+The banks are clocked on purpose about 0.25 ns ahead of their capture
+flip-flops, which gives the SRAM read path time, so the spread over every
+sink is larger than that over the flip-flops. The Liberty models include
+the insertion delay in their arcs.
 
 
 2. Resets
@@ -52,13 +72,21 @@ about 2 ns.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register domain. Both are
 active low, asserted asynchronously, and released inside the block through
-synchronizers of both clocks. The chip can drive them from any reset source,
-with these conditions:
+synchronizers of both clocks. The chip can drive them from any reset source
+under the conditions in the following table.
 
-- each reset is held low for at least 80 ns (two ``reg_clk`` cycles);
-- both clocks run while a reset is released;
-- the reset nets carry no glitch, because any low pulse that reaches the
-  block starts a reset.
+.. table:: Reset conditions
+
+   ==============================  ============================================
+   Condition                       Value
+   ==============================  ============================================
+   Minimum low time, each reset    80 ns (two ``reg_clk`` cycles)
+   Clocks while asserted           Both ``clk`` and ``reg_clk`` running
+   Clocks while released           Both ``clk`` and ``reg_clk`` running
+   Release order                   Free
+   Glitches                        None allowed, any low pulse starts a reset
+   ``test_mode`` in operation      0
+   ==============================  ============================================
 
 At power-up both resets are asserted. They may be released in either order.
 After a register reset the block holds its reset configuration, with
@@ -75,7 +103,9 @@ records. The sample stream and the detection link go on during a register
 reset. The full rules are in section 10 of the interface document.
 
 With ``test_mode`` at 1 the reset pins reach the flip-flops directly, so the
-tester controls them.
+tester controls them. The release of each reset passes through two
+flip-flops of each clock, so the logic leaves reset at the third edge of
+its clock after the pin rises.
 
 
 3. Port budgets
@@ -115,12 +145,48 @@ connects its grid to them on TopMetal2. Inside, the block uses Metal1 to
 TopMetal1 for signals and TopMetal2 for its supply straps, so the chip
 routes no wire over the block.
 
+The power of the block is given below by corner and mode. The func figures
+use the switching activity of the testbench's workload run, 1.37 ms of
+sustained traffic, on the release layout. The shift figures are estimates,
+because no scan shift was simulated for power. They assume both clocks at
+25 MHz, every flip-flop output toggling in half of the shift cycles, and
+the SRAMs not selected. The SRAM enables come from flip-flops, so random
+patterns can select them during shift, and that case was not estimated.
+Sign-off's own power check gives 143.43 mW at the slow corner in func,
+0.3% above the table, because it reads the SRAM views with combinational
+output arcs.
+
+.. table:: Power by corner and mode
+
+   =====  ===============  ==========  ==========  ==========  ============
+   Mode   Corner           Cells (mW)  SRAMs (mW)  Total (mW)  Current (mA)
+   =====  ===============  ==========  ==========  ==========  ============
+   func   slow_1p08V_125C  108.61      34.44       143.04      132.4
+   func   typ_1p20V_25C    131.95      42.05       173.99      145.0
+   func   fast_1p32V_m40C  161.21      54.56       215.77      163.5
+   shift  slow_1p08V_125C  58.01       0.74        58.75       54.4
+   shift  typ_1p20V_25C    69.07       0.99        70.06       58.4
+   shift  fast_1p32V_m40C  84.91       1.90        86.81       65.8
+   =====  ===============  ==========  ==========  ==========  ============
+
 Static IR drop is shared between the levels, because their drops add. The
-block's share is 2.5% of the supply on each rail, counted from its TopMetal2
-pins at the slow corner. The chip must hold the drop of its own grid up to
-these pins within the rest of the chip's budget. The power of the workload
-run is given by the sign-off report. A first estimate is about 200 mW at the
-slow corner, or about 185 mA at 1.08 V.
+following table gives the block's share, measured from its TopMetal2 pins
+at the slow corner in func, and what remains for the chip's grid up to
+these pins within the 2.5% budget.
+
+.. table:: Static IR drop, slow corner
+
+   ==================================  ==================
+   Figure                              Value
+   ==================================  ==================
+   VDD drop of the block               0.78 mV (0.0722%)
+   VSS drop of the block (worst rail)  0.822 mV (0.0761%)
+   Budget, 2.5% of 1.08 V              27.00 mV
+   Left to the chip's grid             26.18 mV (2.42%)
+   ==================================  ==================
+
+Only the slow corner in func was analysed for IR drop. The fast corner in
+func draws more current, as the power table shows.
 
 
 5. Scan
@@ -139,21 +205,42 @@ The block is full scan, with 16 chains. The scan ports are listed below.
    scan_out        out  16     Chain outputs
    ==============  ===  =====  ============================================================
 
-Chains 0 to 14 shift on ``clk`` and are balanced in length. Chain 15 holds
-the ``reg_clk`` flip-flops and shifts on ``reg_clk``. No chain crosses
-between the clocks, so the two shift clocks need no phase relation. Both
-shift at 25 MHz, and each scan port leaves a quarter of the shift period,
-10 ns, to the chip outside the block. The chain lengths are given by the scan report of the
-hand-off run. In functional operation ``scan_en`` and ``test_mode`` must be
-held at 0.
+The chains are given in the following table, with the register count of
+the release layout.
+
+.. table:: Scan chains
+
+   =============  ==========  ===========  ==============================
+   Chains         Clock       Length       Contents
+   =============  ==========  ===========  ==============================
+   0 to 13        clk         729 each     Core flip-flops by location
+   14             clk         723          Core flip-flops by location
+   15             reg_clk     82           Register-domain flip-flops
+   =============  ==========  ===========  ==============================
+
+No chain crosses between the clocks, so the two shift clocks need no phase
+relation, and no chain ends on the first stage of a synchronizer. Both
+clocks shift at 25 MHz, and each scan port leaves a quarter of the shift
+period, 10 ns, to the chip outside the block. The tester holds the following
+during shift:
+
+- ``scan_en`` at 1 and ``test_mode`` at 1;
+- ``rst_n`` and ``reg_rst_n`` at 1, so that no flip-flop is reset while the
+  chains shift;
+- every other input at a constant value.
+
+In functional operation ``scan_en`` and ``test_mode`` must be held at 0.
+The chains were checked by a shift simulation of the routed netlist through
+every chain. No ATPG was run, so no test coverage figure exists.
 
 
 6. Hand-off views
 =================
 
 ``make views`` builds the hand-off views from the routed design into
-build/flow/views/, where manifest.txt lists each file with its size. They
-are listed in the following table.
+build/flow/views/, where manifest.txt lists each file with its size, its
+SHA-256 sum and the commit that it comes from. They are listed in the
+following table.
 
 .. table:: Hand-off views
 
@@ -161,19 +248,61 @@ are listed in the following table.
    View                Content
    ==================  ==========================================================
    GDS                 Full layout, macros and cells merged
-   LEF                 Abstract with pins, obstructions and supply pins
-   Liberty             Timing model at slow_1p08V_125C, typ_1p20V_25C and
-                       fast_1p32V_m40C, on the long-life view
-   Netlist             Final Verilog netlist with scan chains
-   SPEF                Extracted parasitics, nominal RC of the platform's rules
-   SDC                 Constraints of the func mode, with the derates
+   LEF                 Abstract of the fixed outline, with every pin, antenna
+                       areas on the pins, obstructions and supply pins
+   Liberty             Timing models for func and shift at slow_1p08V_125C,
+                       typ_1p20V_25C and fast_1p32V_m40C, on the long-life view
+   Netlist             Routed Verilog netlist with scan chains, without fillers
+   SPEF                Parasitics at the max, nominal and min RC corners, as
+                       sign-off extracts them
+   SDC                 Constraints of func and shift, written out resolved
    ==================  ==========================================================
 
-Each Liberty view is written in a session with one corner, from the
-constraints without the port driving cell, because a timing model written
-with several corners loaded, or with that cell, carries wrong arcs. The
-views are written with the long-life Liberty and the block's constraints
-loaded. They cover the func mode only, and ``write_timing_model`` leaves out
-the bounds of the register handshake crossings (``set_max_delay`` with
-``-to``), so the model is slightly pessimistic there. The shift mode's
-constraints are constraints/shift.sdc.
+The SPEF files pair with the corners as max with slow, nominal with typical
+and min with fast. Each Liberty model is written in a session with one
+corner and one mode, from the constraints without the port driving cell,
+because a model written with several corners loaded, or with that cell,
+carries wrong arcs.
+
+The models are checked against the routed netlist by ``make views-check``.
+Every port is timed at the slow and fast corners in both modes, once
+through the model and once through the netlist with its SPEF, under the
+same budgets. The model may read at most 25 ps more slack than the netlist,
+half the hold uncertainty, and at most 50 ps less. The check of the release
+layout is recorded in runs/views_check.rst.
+
+The chip must take the following into account when it uses the views:
+
+- The model arcs carry no derate. The chip derates the model instance as a
+  cell, late by 1.113 and early by 0.95.
+- The models hold no path between registers inside the block. The four
+  register port crossings and every internal path are signed off in the
+  block alone.
+- The ``rst_n`` and ``reg_rst_n`` arcs fold in the clock latency, so they
+  must not be used to judge the reset bound. The resets are asynchronous
+  and are timed to the pin only.
+- The models carry no clock reconvergence credit, so output slack through
+  a model reads up to 0.37 ns lower than in the block's own timing.
+- The ``r_*`` inputs run over the macros to the south edge and present up
+  to 0.137 pF to their driver.
+- The written constraints name the reference registers chosen at the slow
+  corner, so they serve flat timing of the netlist and not the model.
+
+
+7. Pins
+=======
+
+.. include:: pin_table.rst
+
+
+8. Not run
+==========
+
+The following was not run on the release layout:
+
+- ATPG, so no fault coverage is known. The scan check is a shift test.
+- IR drop at the typical and fast corners and in shift, dynamic drop and
+  current density.
+- A shift simulation for power, so the shift power is an estimate.
+- The typical models against the netlist, a read-back of the GDS, and the
+  abstract in a chip-level router.

@@ -11,43 +11,50 @@ trunks).
 
 ![Routed layout](doc/images/leine_acq_routed.png)
 
-The layout of commit `e019349` is signed off: a whole `signoff` run gave
-`SIGNOFF PASS leine_acq: 29 passed` (run record `runs/signoff_first.rst`,
-run 5), and the project's own checks pass on it. `signoff/pending` is empty.
-Sign-off's timing is flat, since the block is one level.
+This is release 1.0 of the block. Its layout is that of the flow at commit
+`e43ce20` on the fixed outline of 2825.28 x 1765.79 um, and a whole
+`signoff` run of commit `905a3f1` on it gave
+`SIGNOFF PASS leine_acq: 30 passed` (run record `runs/closure.rst`, run 7).
+The release checks from a clean clone are recorded in `runs/release.rst`.
+`signoff/pending` is empty. Sign-off's timing is flat, since the block is
+one level.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result on the layout of commit `e019349`. Sign-off figures come from the
-whole run recorded in `runs/signoff.csv`; the others name their script.
+result of that run. Sign-off figures come from the whole run, whose
+figures `runs/signoff.csv` records, and the others name their script.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV and aging | 8.0 ns, slack >= 0 | +0.181 ns | sign-off slack |
-| Hold, every corner and mode | slack >= 0 | +0.046 ns | sign-off slack |
-| Register clock and scan shift | 40 ns | +18.5 ns shift setup | sign-off slack |
-| Aged timing, 1.113 late cell derate in force | slack >= 0 | +0.211 / +0.046 ns | `make aged-timing` |
+| Core clock, setup at slow corner with OCV and aging | 8.0 ns, slack >= 0 | +0.200 ns | sign-off slack |
+| Hold, every corner and mode | slack >= 0 | +0.051 ns | sign-off slack |
+| Register clock and scan shift | 40 ns | +18.7 ns shift setup | sign-off slack |
+| Aged timing, 1.113 late cell derate in force | slack >= 0 | +0.200 / +0.051 ns | `make aged-timing` |
 | Cycles per candidate times lanes | <= 184,000 | 168,474 (28,079 x 6) | testbench workload run |
 | Lanes | 4 to 8 | 6 | `runs/lane_sizing.rst` |
-| Clock insertion delay, `clk`, latest sink | <= 3.0 ns | 2.169 ns | `make clock-report` |
-| Clock skew, `clk`, macros included | <= 0.6 ns | 0.495 ns | `make clock-report` |
-| Clock-pin slew at typical | <= 150 ps | 91 ps | sign-off clocks |
-| Trunk nets on Metal4/Metal5 at double width | all | 341 of 341 | `make trunk-report` |
-| Maximum transition, data / clock | 0.8 / 0.4 ns | met | sign-off electrical |
-| Static IR drop per rail | <= 2.5% | 0.095% | sign-off ir |
-| Starting utilization | 62% | 62.1% | `make check` |
-| Outline | 1.6:1 | 1.601:1 (2791.2 x 1743.1 um core) | `make check` |
+| Clock insertion delay, `clk`, latest sink | <= 3.0 ns | 2.397 ns (sign-off mean 2.226 ns) | `make clock-report` |
+| Clock skew, `clk`, macros included | <= 0.6 ns | 0.432 ns | `make clock-report` |
+| Clock-pin slew at typical | <= 150 ps | 84 ps | sign-off clocks |
+| Trunk nets on Metal4/Metal5 at double width | all | 373 of 373 | `runs/trunk_report.txt` |
+| Maximum transition, data / clock | 0.8 / 0.4 ns | met (worst data 0.755 ns) | sign-off electrical |
+| Static IR drop per rail | <= 2.5% | 0.076% | sign-off ir |
+| Outline | 1.6:1 | 1.60001:1 (die 2825.28 x 1765.79 um) | `make check` |
+| Die area goal | 4.93 to 5.00 mm2 | 4.989 mm2 | sign-off goals |
+| Starting utilization | 62% | 62.0% | `make check` |
 | Router DRC, KLayout DRC, LVS, antennas | clean | clean | sign-off |
-| Coverage, lines and branches | >= 90% | 99.4% and 99.1% | sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
-| Placed instances | about 105,000 | 102,304 | sign-off placement |
+| KLayout DRC with the kit's extra rules | clean | clean | `runs/closure.rst` |
+| Coverage, lines and branches | >= 90% | 99.55% and 99.30% | sign-off coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (seed 2: 30, 18) | sign-off mutants |
+| Placed instances | about 105,000 | 105,064 | sign-off placement |
 
-Power on the workload run is 143 mW at the slow corner (macros 34 mW). IR
-drop is fed from the block's TopMetal2 pins, which is the boundary that a
-block has, so the level above adds its own share of the 2.5%.
+Power on the workload run is 143 mW at the slow corner (SRAMs 34 mW); by
+corner and mode it is given in `doc/integration.rst`. IR drop is fed from
+the block's TopMetal2 pins, which is the boundary that a block has, so the
+chip adds its own share of the 2.5%.
 
-The RTL is frozen at commit `a825c3a` (`doc/spec.rst`, section 14.1).
+The RTL is frozen at commit `a825c3a` (`doc/spec.rst`, section 14.1), and
+the outline is fixed in `doc/spec.rst`, section 10.1.
 
 ## Building and testing
 
@@ -78,7 +85,12 @@ Other targets:
 | `make finish` | clock tree, routing, fill, the ECO on the routed design, DEF, netlist, SPEF and GDS |
 | `make eco` | the scripted ECO alone (slew, setup and hold repair on the routed extraction) |
 | `make signoff` | every stage from a clean build, then the whole `signoff` run and the project's own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode, manifest |
+| `make views-check` | times every port through the Liberty models and through the netlist with its SPEF |
+| `make pin-table` | the pin table of the integration notes, from the LEF |
+| `make trunk-table` | the trunk report, copied to `runs/trunk_report.txt` |
+| `make timing-record` | worst paths by group, exceptions and clock spread of a sign-off run |
+| `make power-corners` | power by corner and mode on a sign-off run |
 | `make model` | replays the test cases through the reference model |
 
 ## Layout of the repository
@@ -100,20 +112,24 @@ Other targets:
 
 ## What was run and what was not
 
-`make signoff` was run from a clean clone of commit `9ae5c2e`: it rebuilt
-every stage, gave `SIGNOFF PASS leine_acq: 29 passed` with the record check
-matching `runs/signoff.csv`, and the project's checks passed (trunk and
-clock reports, route check, equivalence, scan shift and reset-value
-simulations, aged timing). In that clone the lock check had nothing to
-compare, since the locked limits lie outside the repository; it passed in
-the project's own run 5. The hand-off Liberty views were checked by parsing
-only, not by timing a level above. The scan check shifts patterns through
-the chains; no ATPG was run.
+The whole `signoff` run of commit `905a3f1` passed every check on the
+release layout, and the project's own checks pass on it: the floorplan and
+scan check, the trunk and clock reports, the route check, equivalence of
+the routed netlist, the scan shift and reset-value simulations, the aged
+timing check, the timing record, the power by corner and the check of the
+timing models against the netlist. The kit's extra DRC rules, which the
+command leaves out of a release run at this size, were run once on the
+release layout with `-D decks=extra --only drc` and found no marker.
+
+Not run: ATPG (the scan check is a shift test), IR drop at other corners
+than slow and in shift, a shift simulation for power (the shift power is
+an estimate), the typical timing models against the netlist, and the
+abstract in a chip-level router.
 
 ## Open items
 
 No sign-off item is open (`signoff/pending` is empty). The weaknesses on
-record are the five mutant survivors of `runs/mutants_first.rst`, the
-hand-off views' limits given in `doc/integration.rst`, and the IR drop,
-which is fed from the block's own pins and must be shared with the level
-above.
+record are the mutant survivors that no port shows (`runs/mutants_first.rst`
+and `runs/mutants_second.rst`, reasons by reading, not proved), the limits
+of the hand-off views given in `doc/integration.rst`, and the IR drop,
+which is fed from the block's own pins and must be shared with the chip.
