@@ -2,12 +2,13 @@
 Hand-off views and their port check
 ===================================
 
-The hand-off views were built by ``make views THREADS=4`` from the routed
-layout of commit ``0528eae`` (outline 2825.28 by 1765.79 um, ECO stage),
-and checked by ``make views-check``. The working tree differed from the
-commit in files that the manifest lists. The views were first developed on
-the layout of commit ``e019349``, whose sign-off extraction served as the
-reference for the parasitics.
+The hand-off views of release 1.0 were built by ``make views`` and checked
+by ``make views-check``, both run by ``make signoff`` in a clean clone of
+the release commit ``5b39289``, on the layout whose flow is that of commit
+``e43ce20`` (outline 2825.28 by 1765.79 um, ECO stage). The views were
+first developed on the layout of commit ``e019349``, whose sign-off
+extraction served as the reference for the parasitics, and then run on the
+layout of commit ``0528eae``, which gave the same differences.
 
 
 1. Views built
@@ -18,24 +19,24 @@ bytes, the SHA-256 sum and the file.
 
 .. code-block:: text
 
-   commit  0528eae18f2c66b5db68f55d2fc24e652658735b
+   commit  5b3928932ac15d016b8a0c8af41c1662f92ecd57
    layout  build/flow/eco.odb
-   tree    dirty, 10 paths differ from the commit:
+   tree    clean
 
-      119596952  0b51ca40...  leine_acq.gds
-         100888  8f19a1a3...  leine_acq.lef
-       12337923  670d6365...  leine_acq.v
-      104939146  fd7a13ae...  leine_acq_max.spef
-      104939143  3a210b45...  leine_acq_nom.spef
-      104939146  e480f473...  leine_acq_min.spef
-         107335  e238b351...  leine_acq_func.sdc
-         629305  61713848...  leine_acq_func_slow_1p08V_125C.lib
-         633353  5f03f97a...  leine_acq_func_typ_1p20V_25C.lib
-         631353  72e241a9...  leine_acq_func_fast_1p32V_m40C.lib
-         107371  a51193a0...  leine_acq_shift.sdc
-         630198  f861ad53...  leine_acq_shift_slow_1p08V_125C.lib
-         634552  dd0a3af4...  leine_acq_shift_typ_1p20V_25C.lib
-         632417  3c07c363...  leine_acq_shift_fast_1p32V_m40C.lib
+      120604814  3e9bd69c...  leine_acq.gds
+         103248  4e68ee89...  leine_acq.lef
+       12485856  28996c31...  leine_acq.v
+      106113419  2fe753fc...  leine_acq_max.spef
+      106113416  40bdf2f2...  leine_acq_nom.spef
+      106113419  65323d1d...  leine_acq_min.spef
+         109747  b6042b5e...  leine_acq_func.sdc
+         627045  d7718285...  leine_acq_func_slow_1p08V_125C.lib
+         632704  d924a418...  leine_acq_func_typ_1p20V_25C.lib
+         631606  9302fabc...  leine_acq_func_fast_1p32V_m40C.lib
+         109783  141e6ea6...  leine_acq_shift.sdc
+         628123  c1603a7a...  leine_acq_shift_slow_1p08V_125C.lib
+         633614  7b403707...  leine_acq_shift_typ_1p20V_25C.lib
+         632467  64e642d3...  leine_acq_shift_fast_1p32V_m40C.lib
 
 The abstract has the die as its size, 217 signal pins on the die edges
 (38 west, 113 south, 66 east) and the VDD and VSS straps on TopMetal2. Its
@@ -43,7 +44,7 @@ antenna areas were worked out from the cell LEF for every pin and agreed
 with the abstract writer's on all 217. Forty-three inputs, most of them on
 the register port, carry the diffusion area of an antenna diode
 (2.0154 um2), and ``r_wdata[31]`` reaches no gate. The whole build took
-51 s.
+under a minute.
 
 
 2. Parasitics
@@ -96,14 +97,14 @@ gave the same differences as func at each corner.
    ============  =======  ====  ===================  ========================
    Check         Corner   Rows  Difference (ns)      Worst netlist slack (ns)
    ============  =======  ====  ===================  ========================
-   input setup   slow     95    -0.022 to +0.004     +0.601 (``s_valid``)
-   input hold    slow     95    -0.005 to +0.019     +0.348 (``s_valid``)
+   input setup   slow     95    -0.022 to +0.004     +0.286 (``s_valid``)
+   input hold    slow     95    -0.005 to +0.019     +0.440 (``r_wdata[18]``)
    output setup  slow     115   -0.046 to -0.005     +2.161 (``s_ready``)
-   output hold   slow     115   0.000 to +0.005      +0.243 (``d_data[46]``)
-   input setup   fast     95    -0.016 to +0.003     +2.445 (``s_valid``)
-   input hold    fast     95    -0.004 to +0.014     +0.112 (``scan_in[6]``)
-   output setup  fast     115   -0.035 to -0.004     +3.170 (``s_ready``)
-   output hold   fast     115   0.000 to +0.003      +0.048 (``d_data[52]``)
+   output hold   slow     115   0.000 to +0.005      +0.266 (``d_data[10]``)
+   input setup   fast     95    -0.016 to +0.003     +2.309 (``s_valid``)
+   input hold    fast     95    -0.004 to +0.014     +0.116 (``scan_in[0]``)
+   output setup  fast     115   -0.035 to -0.004     +3.172 (``s_ready``)
+   output hold   fast     115   0.000 to +0.003      +0.054 (``d_data[10]``)
    ============  =======  ====  ===================  ========================
 
 No path runs from an input port straight to an output port on either side.
@@ -112,15 +113,15 @@ The check passed with 1,720 rows and no miss. Some rows of its table:
 .. code-block:: text
 
    mode   corner port             check                model    netlist difference  verdict
-   func   slow  s_valid          input setup          0.605      0.601      0.004  ok
-   func   slow  r_wdata[28]      input hold           0.730      0.711      0.019  ok
-   func   slow  scan_out[1]      output setup         3.308      3.354     -0.046  ok
-   func   slow  rst_n            input setup          7.834      7.290      0.545  listed, bound without clock latency
-   func   fast  d_data[52]       output hold          0.050      0.048      0.003  ok
-   func   fast  r_wdata[28]      input hold           0.242      0.227      0.014  ok
-   func   fast  scan_out[1]      output setup         4.720      4.755     -0.035  ok
-   shift  slow  scan_in[6]       input setup         28.210     28.208      0.003  ok
-   shift  fast  rst_n            input setup         39.331     38.491      0.839  listed, bound without clock latency
+   func   slow  s_valid          input setup          0.290      0.286      0.004  ok
+   func   slow  r_wdata[28]      input hold           0.731      0.712      0.019  ok
+   func   slow  scan_out[1]      output setup         3.307      3.353     -0.046  ok
+   func   slow  rst_n            input setup          7.842      7.298      0.544  listed, bound without clock latency
+   func   fast  d_data[10]       output hold          0.057      0.054      0.003  ok
+   func   fast  r_wdata[28]      input hold           0.242      0.228      0.014  ok
+   func   fast  scan_out[1]      output setup         4.722      4.757     -0.035  ok
+   shift  slow  scan_in[6]       input setup         28.066     28.064      0.003  ok
+   shift  fast  rst_n            input setup         39.333     38.493      0.840  listed, bound without clock latency
    1720 rows, 0 misses, tolerance 0.025 ns optimistic and 0.050 ns pessimistic
 
 The tolerance is 25 ps optimistic, half the 50 ps hold uncertainty, so that

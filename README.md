@@ -11,13 +11,16 @@ trunks).
 
 ![Routed layout](doc/images/leine_acq_routed.png)
 
-This is release 1.0 of the block. Its layout is that of the flow at commit
-`e43ce20` on the fixed outline of 2825.28 x 1765.79 um, and a whole
-`signoff` run of commit `905a3f1` on it gave
+This is release 1.0 of the block, commit `5b39289`. Its layout is that of
+the flow at commit `e43ce20` on the fixed outline of 2825.28 x 1765.79 um.
+A whole `signoff` run of commit `905a3f1` on it gave
 `SIGNOFF PASS leine_acq: 30 passed` (run record `runs/closure.rst`, run 7).
-The release checks from a clean clone are recorded in `runs/release.rst`.
-`signoff/pending` is empty. Sign-off's timing is flat, since the block is
-one level.
+From a clean clone of the release commit, `make signoff` and
+`signoff run signoff/leine_acq.toml --release` both gave
+`SIGNOFF PASS leine_acq: 29 passed` with the same figures, since the lock
+check had no locked limits to compare there, and every project check
+passed (`runs/release.rst`). `signoff/pending` is empty. Sign-off's timing
+is flat, since the block is one level.
 
 ## Targets and results
 
@@ -72,8 +75,11 @@ sign-off's function checks (lock, design, bench, coverage, mutants), the
 flow at full size through detailed routing, sign-off's early check on the
 placed design, the floorplan and scan check, the scan shift and reset-value
 simulations, the route result check against `signoff/pending`, the trunk and
-clock reports, and the equivalence check of the routed netlist against the
-RTL. Its last line is `N passed, N failed`.
+clock reports, the equivalence check of the routed netlist against the
+RTL, and the hand-off views with the check of their timing models. Its
+last line is `N passed, N failed`. On a clean clone of release 1.0 with an
+empty home folder and four threads it gave `15 passed, 0 failed` in 12
+minutes (`runs/release.rst`).
 
 Other targets:
 
