@@ -7,7 +7,7 @@ set out_dir    $::env(SYNTH_OUT)
 set view_dir   $::env(VIEW_DIR)
 set sdc_file   $::env(SYNTH_SDC)
 set sdc_helper $::env(SDC_HELPER_DIR)
-set lanes      $::env(LANES)
+set lane_define $::env(LANE_DEFINE)
 set rtl_files  $::env(RTL_FILES)
 set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -65,7 +65,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top leine_acq -parameter LANES=$lanes {*}$rtl_files
+# The lane count comes from the same define as in simulation and sign-off.
+read_rtl -top leine_acq -define $lane_define {*}$rtl_files
 # The constraints source the sign-off helper for port budgets.
 read_sdc -read_dir $sdc_helper $sdc_file
 

@@ -17,7 +17,7 @@ SDC_HELPER_DIR ?= /opt/signoff
 define run_synthesis
 	rm -rf $(1)/stages $(1)/hints
 	SYNTH_OUT=$(1) VIEW_DIR=$(VIEW_DIR) SYNTH_SDC=$(2) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  LANES=$(LANES) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
+	  LANE_DEFINE=$(LANE_DEFINE) THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" \
 	  $(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(1)/synth.log
 endef
@@ -54,7 +54,7 @@ define run_equivalence
 	cp $(2) $(1)/in/netlist.v
 	cp -r $(3) $(1)/in/hints
 	$(SYNTHESIS) ref --top leine_acq $(foreach lib,$(VIEW_SLOW_LIBS),--lib $(lib)) \
-	  -G LANES=$(LANES) -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL_FILES) \
+	  -D $(LANE_DEFINE) -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL_FILES) \
 	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -84,7 +84,7 @@ define run_equivalence_scan
 	  -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' $(2) > $(1)/in/netlist.v
 	! grep -q "output \[15:0\] scan_out" $(1)/in/netlist.v
 	$(SYNTHESIS) ref --top leine_acq $(foreach lib,$(VIEW_SLOW_LIBS),--lib $(lib)) \
-	  -G LANES=$(LANES) --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL_FILES) \
+	  -D $(LANE_DEFINE) --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL_FILES) \
 	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
