@@ -1,19 +1,51 @@
 # ----------------------------------------------------------------------
 # Makefile
-# Build of leine_acq from RTL to sign-off
+# Build of both levels from RTL to sign-off
 # ----------------------------------------------------------------------
 
 THREADS   ?= 8
-LANES     ?= 6
+LEVEL     ?= leine_acq
 PYTHON    ?= python3
 export PYTHON_EXE ?= /opt/eda/bin/python3
 SEED      ?= 1
 
-VIEW_DIR  := build/view
-SYNTH_DIR := build/synth
-FLOW_OUT  := build/flow
-STAMP_DIR := build/stamp
-NETLIST   := $(SYNTH_DIR)/leine_acq.v
+# ----------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------
+
+# Both levels are module leine_acq. The derivative differs in its lane
+# count, which a define sets, and in its outline, which the layout
+# settings take from LEVEL.
+LEVELS             := leine_acq leine_acq8
+LANES_leine_acq    := 6
+LANES_leine_acq8   := 8
+DESIGN_leine_acq   := design.json
+DESIGN_leine_acq8  := designs/leine_acq8.json
+
+# Committed outputs of each level
+TRUNK_TABLE_leine_acq  := runs/trunk_report.txt
+TRUNK_TABLE_leine_acq8 := runs/trunk_report_leine_acq8.txt
+PICTURE_leine_acq      := doc/images/leine_acq_routed.png
+PICTURE_leine_acq8     := doc/images/leine_acq8_routed.png
+PIN_TABLE_leine_acq    := doc/pin_table.rst
+PIN_TABLE_leine_acq8   := doc/pin_table_leine_acq8.rst
+
+LANES := $(LANES_$(LEVEL))
+ifeq ($(LANES),)
+$(error LEVEL must be one of $(LEVELS), not $(LEVEL))
+endif
+LANE_DEFINE := LEINE_ACQ_LANES=$(LANES)
+CONFIG      := signoff/$(LEVEL).toml
+export LEVEL
+
+VIEW_DIR   := build/view
+VIEW_STAMP := build/stamp
+BUILD      := build/$(LEVEL)
+SYNTH_DIR  := $(BUILD)/synth
+FLOW_OUT   := $(BUILD)/flow
+STAMP_DIR  := $(BUILD)/stamp
+NETLIST    := $(SYNTH_DIR)/leine_acq.v
+SIGNOFF_DIR := build/signoff/$(LEVEL)
 FLOW_SDC  := constraints/flow.sdc
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -23,7 +55,7 @@ VIEW_LIBS := $(VIEW_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 VIEW_SLOW_LIBS := $(VIEW_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(VIEW_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
                   $(VIEW_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-EQUIV_DIR := $(realpath build)/equiv
+EQUIV_DIR  = $(realpath build)/$(LEVEL)/equiv
 KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -33,7 +65,7 @@ SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 include tools/tools.mk
 
-.PHONY: all views views-check pin-table view synth equiv equiv-final signoff floorplan place cts route eco finish trunk-report clock-report route-check check model bench clean ci scan-sim x-sim picture trunk-table aged-timing aged-timing-placed timing-record power-corners FORCE
+.PHONY: netlist-check all views views-check pin-table view synth equiv equiv-final signoff floorplan place cts route eco finish trunk-report clock-report route-check check model bench clean ci scan-sim x-sim picture trunk-table aged-timing aged-timing-placed timing-record power-corners FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -46,28 +78,28 @@ all: place
 # only when they change, so a step reruns on new content and never on a
 # new date alone.
 define stamp
-$(STAMP_DIR)/$(1).md5: $(2) FORCE
+$(if $(4),$(4),$(STAMP_DIR))/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo "$(3)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { md5sum $(2); echo "$(3)"; } > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # ----------------------------------------------------------------------
 # Long-life view
 # ----------------------------------------------------------------------
 
-$(eval $(call stamp,view,view/make_view.tcl,$(PDK_ROOT)))
+$(eval $(call stamp,view,view/make_view.tcl,$(PDK_ROOT),$(VIEW_STAMP)))
 
 view: $(VIEW_LIBS)
 
-$(VIEW_LIBS) &: $(STAMP_DIR)/view.md5
+$(VIEW_LIBS) &: $(VIEW_STAMP)/view.md5
 	tclsh view/make_view.tcl $(VIEW_DIR)
 
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
 
-$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(VIEW_LIBS),LANES=$(LANES)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(VIEW_LIBS),$(LANE_DEFINE)))
 
 synth: $(NETLIST)
 
@@ -78,6 +110,11 @@ $(NETLIST): $(STAMP_DIR)/synth.md5
 # The synthesized netlist against the RTL
 equiv: $(NETLIST)
 	$(call run_equivalence,$(EQUIV_DIR)/synth,$(NETLIST),$(SYNTH_DIR)/hints)
+
+# The six-lane netlist against that of release 1.0, by its SHA-256
+netlist-check: $(NETLIST)
+	test "$(LEVEL)" = leine_acq || { echo "netlist-check: release 1.0 has only leine_acq"; exit 1; }
+	cd $(SYNTH_DIR) && sha256sum -c $(CURDIR)/runs/leine_acq_1.0_netlist.sha256
 
 # The routed netlist, with its scan chains, against the RTL
 equiv-final: $(FLOW_OUT)/leine_acq.gds
@@ -149,7 +186,7 @@ $(FLOW_OUT)/route.png: $(STAMP_DIR)/route_picture.md5
 
 # The README's picture of the routed layout
 picture: $(FLOW_OUT)/leine_acq.def
-	FLOW_OUT=$(FLOW_OUT) PICTURE_DEF=$< PICTURE_PNG=doc/images/leine_acq_routed.png PICTURE_WIDTH=600 \
+	FLOW_OUT=$(FLOW_OUT) PICTURE_DEF=$< PICTURE_PNG=$(PICTURE_$(LEVEL)) PICTURE_WIDTH=600 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
 	  > $(FLOW_OUT)/readme_picture.log 2>&1 || { tail -20 $(FLOW_OUT)/readme_picture.log; exit 1; }
 
@@ -158,15 +195,15 @@ trunk-report: $(FLOW_OUT)/$(FINISH_STAGE).odb
 
 # The committed copy of the report, from its table on
 trunk-table: trunk-report
-	{ echo "Trunk report, generated by make trunk-table (scripts/trunk_report.tcl) from $(FLOW_OUT)/$(FINISH_STAGE).odb"; \
-	  echo; sed -n '/^net  /,$$p' $(FLOW_OUT)/trunk_report.txt; } > runs/trunk_report.txt
-	grep -q '^trunk_report: PASS' runs/trunk_report.txt
+	{ echo "Trunk report of $(LEVEL), generated by make trunk-table LEVEL=$(LEVEL) (scripts/trunk_report.tcl) from $(FLOW_OUT)/$(FINISH_STAGE).odb"; \
+	  echo; sed -n '/^net  /,$$p' $(FLOW_OUT)/trunk_report.txt; } > $(TRUNK_TABLE_$(LEVEL))
+	grep -q '^trunk_report: PASS' $(TRUNK_TABLE_$(LEVEL))
 
 clock-report: $(FLOW_OUT)/$(FINISH_STAGE).odb
 	CLOCK_STAGE=$(FINISH_STAGE) $(call run_layout_script,scripts/clock_report.tcl,$(FLOW_OUT)/clock_report.txt)
 
 route-check: $(FLOW_OUT)/$(FINISH_STAGE).odb
-	python3 scripts/check_route.py --report $(FLOW_OUT)/$(FINISH_STAGE).rpt --drc $(FLOW_OUT)/$(FINISH_STAGE)_drc.rpt
+	python3 scripts/check_route.py --level $(LEVEL) --report $(FLOW_OUT)/$(FINISH_STAGE).rpt --drc $(FLOW_OUT)/$(FINISH_STAGE)_drc.rpt
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -187,7 +224,7 @@ $(VIEWS_DIR)/manifest.txt: export FINISH_STAGE := $(FINISH_STAGE)
 $(VIEWS_DIR)/manifest.txt: $(STAMP_DIR)/views.md5
 	rm -rf $(VIEWS_DIR) $(FLOW_OUT)/views_work
 	mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_OUT)/leine_acq.gds $(VIEWS_DIR)/
+	cp $(FLOW_OUT)/leine_acq.gds $(VIEWS_DIR)/$(LEVEL).gds
 	VIEW_STEP=parasitics FLOW_OUT=$(FLOW_OUT) openroad -no_init -threads $(THREADS) -exit flow/views.tcl \
 	  > $(FLOW_OUT)/views_parasitics.log 2>&1 || { tail -20 $(FLOW_OUT)/views_parasitics.log; exit 1; }
 	VIEW_STEP=layout $(call run_layout_script,flow/views.tcl,$(FLOW_OUT)/views_layout.log)
@@ -222,7 +259,7 @@ views-check: $(VIEWS_DIR)/manifest.txt
 	tail -n 1 $(VIEWS_CHECK_DIR)/report.log
 
 pin-table: $(VIEWS_DIR)/manifest.txt
-	$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/leine_acq.lef doc/pin_table.rst
+	$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/$(LEVEL).lef $(PIN_TABLE_$(LEVEL))
 
 # ----------------------------------------------------------------------
 # Checks
@@ -244,7 +281,7 @@ clean:
 # Netlist checks
 # ----------------------------------------------------------------------
 
-NETCHECK_DIR    := build/netchecks
+NETCHECK_DIR    := $(BUILD)/netchecks
 NETCHECK_DESIGN ?= $(FLOW_OUT)/place.def
 
 scan-sim: $(NETCHECK_DESIGN)
@@ -267,11 +304,11 @@ aged-timing-placed: $(FLOW_OUT)/place.def
 # Worst paths by group, exceptions and clock skew of the sign-off run in
 # SIGNOFF_OUT, in sessions of one thread, three at a time
 timing-record:
-	TIMING_RECORD_OUT=build/timing_record TIMING_RECORD_JOBS=3 \
+	TIMING_RECORD_OUT=$(BUILD)/timing_record TIMING_RECORD_JOBS=3 \
 	  openroad -no_init -threads 1 -exit scripts/timing_record.tcl
 
 # Power at every corner in both modes, on the run named by SIGNOFF_OUT
-POWER_OUT ?= build/power_corners
+POWER_OUT ?= $(BUILD)/power_corners
 
 power-corners:
 	POWER_OUT=$(POWER_OUT) POWER_THREADS=2 \
@@ -291,12 +328,12 @@ ci:
 # Every stage from an empty build, the whole sign-off run, then the
 # project's own checks of the routed design and its extraction.
 signoff:
-	rm -rf $(STAMP_DIR) $(SYNTH_DIR) $(FLOW_OUT) build/signoff/leine_acq
+	rm -rf $(STAMP_DIR) $(SYNTH_DIR) $(FLOW_OUT) $(SIGNOFF_DIR)
 	$(MAKE) view
 	$(MAKE) place finish THREADS=$(THREADS)
 	$(MAKE) trunk-report clock-report equiv-final THREADS=$(THREADS)
 	$(MAKE) scan-sim x-sim NETCHECK_DESIGN=$(FLOW_OUT)/leine_acq.def
 	$(MAKE) route-check
-	signoff run signoff/leine_acq.toml -j $(THREADS) --out build/signoff/leine_acq; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR); \
 	  verdict=$$?; $(MAKE) aged-timing timing-record power-corners views views-check THREADS=$(THREADS) \
 	  && exit $$verdict

@@ -14,12 +14,17 @@ proc setting_from_env {name default} {
 # Inputs
 # ----------------------------------------------------------------------
 
+# Both levels are module leine_acq, built in folders of their own.
 set design          leine_acq
+set level           [setting_from_env LEVEL      leine_acq]
+if {$level ni {leine_acq leine_acq8}} {
+  error "LEVEL must be leine_acq or leine_acq8, not $level"
+}
 set kit             $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set view_dir        [setting_from_env VIEW_DIR   build/view]
-set netlist         [setting_from_env NETLIST    build/synth/leine_acq.v]
+set netlist         [setting_from_env NETLIST    build/$level/synth/leine_acq.v]
 set sdc_file        [setting_from_env FLOW_SDC   constraints/flow.sdc]
-set flow_out        [setting_from_env FLOW_OUT   build/flow]
+set flow_out        [setting_from_env FLOW_OUT   build/$level/flow]
 
 set platform_lef    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set tech_lef        $platform_lef/sg13g2_tech.lef
@@ -41,10 +46,14 @@ set rc_script       $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Fixed outline of the frozen netlist, derived in the specification's
-# floorplan section. An ECO adds cells inside it and never moves it.
-set die_width           2825.28
-set die_height          1765.79
+# Fixed outline of each level's frozen netlist, derived in the
+# specification's floorplan section. An ECO adds cells inside it and
+# never moves it.
+set outlines {
+  leine_acq   {2825.28 1765.79}
+  leine_acq8  {2958.24 1848.95}
+}
+lassign [dict get $outlines $level] die_width die_height
 set core_margin_x       16.32
 set core_margin_y       11.34
 set core_utilization    0.62

@@ -2,8 +2,14 @@
 // leine_acq.v
 // Burst acquisition engine top level
 // ----------------------------------------------------------------------
+// Built lane count. A derivative sets it by a define in its design
+// description, since sign-off's benches cannot override a parameter.
+`ifndef LEINE_ACQ_LANES
+`define LEINE_ACQ_LANES 6
+`endif
+
 module leine_acq #(
-  parameter LANES = 6
+  parameter LANES = `LEINE_ACQ_LANES
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -6,12 +6,12 @@
 source flow/settings.tcl
 
 set parasitics    [setting_from_env AGED_PARASITICS extracted]
-set signoff_out   [setting_from_env SIGNOFF_OUT     build/signoff/$design]
+set signoff_out   [setting_from_env SIGNOFF_OUT     build/signoff/$level]
 set final_netlist [setting_from_env AGED_NETLIST    $signoff_out/layout/final.v]
 set spef_dir      [setting_from_env AGED_SPEF_DIR   $signoff_out/parasitics]
-set placed_def    [setting_from_env AGED_DEF        build/flow/place.def]
+set placed_def    [setting_from_env AGED_DEF        build/$level/flow/place.def]
 set constraints   [setting_from_env AGED_SDC_DIR    constraints]
-set out_dir       [setting_from_env AGED_OUT        build/netchecks/aged]
+set out_dir       [setting_from_env AGED_OUT        build/$level/netchecks/aged]
 set modes         {func shift}
 set threads       [setting_from_env NETCHECK_THREADS 4]
 set late_cell     1.113

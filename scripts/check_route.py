@@ -25,8 +25,9 @@ def listed(items, check):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", default="build/flow/route.rpt")
-    parser.add_argument("--drc", default="build/flow/route_drc.rpt")
+    parser.add_argument("--level", default="leine_acq")
+    parser.add_argument("--report", default="build/leine_acq/flow/route.rpt")
+    parser.add_argument("--drc", default="build/leine_acq/flow/route_drc.rpt")
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
@@ -46,11 +47,11 @@ def main():
 
     items = open_items(arguments.pending)
     misses = []
-    if slack["max"] < 0 and not listed(items, "leine_acq:slack"):
+    if slack["max"] < 0 and not listed(items, f"{arguments.level}:slack"):
         misses.append(f"setup slack {slack['max']:.3f} ns")
-    if slack["min"] < 0 and not listed(items, "leine_acq:slack"):
+    if slack["min"] < 0 and not listed(items, f"{arguments.level}:slack"):
         misses.append(f"hold slack {slack['min']:.3f} ns")
-    if violations > 0 and not listed(items, "leine_acq:routing"):
+    if violations > 0 and not listed(items, f"{arguments.level}:routing"):
         misses.append(f"{violations} router violations")
 
     print(f"setup slack {slack['max']:.3f} ns, hold slack {slack['min']:.3f} ns, "

@@ -8,7 +8,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
-CONFIG=signoff/leine_acq.toml
 LOG_DIR=build/ci
 mkdir -p "$LOG_DIR"
 
@@ -35,30 +34,38 @@ step() {
 }
 
 # ----------------------------------------------------------------------
-# Model and function
+# Model and view
 # ----------------------------------------------------------------------
 
 step model python3 tests/test_model.py
 step view make view
 step view_limits tclsh scripts/check_view.tcl build/view/*.lib
-step function signoff run "$CONFIG" -j "$THREADS" --out build/signoff/ci_function \
-  --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------
-# Flow at full size
+# Each level: function, then the flow at full size
 # ----------------------------------------------------------------------
 
-step placement make place THREADS="$THREADS"
-step early signoff run "$CONFIG" -j "$THREADS" --out build/signoff/ci_early --early build/flow/place.def
-step scan_shift make scan-sim
-step reset_values make x-sim
-step routing make finish THREADS="$THREADS"
-step route_results make route-check
-step trunks make trunk-report THREADS="$THREADS"
-step clock_tree make clock-report THREADS="$THREADS"
-step equivalence make equiv-final THREADS="$THREADS"
-step views make views THREADS="$THREADS"
-step view_models make views-check THREADS="$THREADS"
+for level in leine_acq leine_acq8; do
+  config=signoff/$level.toml
+  flow=build/$level/flow
+  step "$level.function" signoff run "$config" -j "$THREADS" --out "build/signoff/ci_function_$level" \
+    --only lock,design,bench,coverage,mutants
+  step "$level.placement" make place LEVEL=$level THREADS="$THREADS"
+  step "$level.early" signoff run "$config" -j "$THREADS" --out "build/signoff/ci_early_$level" \
+    --early "$flow/place.def"
+  step "$level.scan_shift" make scan-sim LEVEL=$level
+  step "$level.reset_values" make x-sim LEVEL=$level
+  step "$level.routing" make finish LEVEL=$level THREADS="$THREADS"
+  step "$level.route_results" make route-check LEVEL=$level
+  step "$level.trunks" make trunk-report LEVEL=$level THREADS="$THREADS"
+  step "$level.clock_tree" make clock-report LEVEL=$level THREADS="$THREADS"
+  step "$level.equivalence" make equiv-final LEVEL=$level THREADS="$THREADS"
+  step "$level.views" make views LEVEL=$level THREADS="$THREADS"
+  step "$level.view_models" make views-check LEVEL=$level THREADS="$THREADS"
+done
+
+# The six-lane netlist must stay that of release 1.0.
+step leine_acq.netlist_1_0 make netlist-check LEVEL=leine_acq
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"

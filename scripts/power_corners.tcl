@@ -5,11 +5,11 @@
 
 source flow/settings.tcl
 
-set signoff_out  [setting_from_env SIGNOFF_OUT   build/signoff/$design]
-set config_file  [setting_from_env POWER_CONFIG  signoff/$design.toml]
-set limits_file  [setting_from_env POWER_LIMITS  signoff/$design.limits.toml]
+set signoff_out  [setting_from_env SIGNOFF_OUT   build/signoff/$level]
+set config_file  [setting_from_env POWER_CONFIG  signoff/$level.toml]
+set limits_file  [setting_from_env POWER_LIMITS  signoff/$level.limits.toml]
 set constraints  [setting_from_env POWER_SDC_DIR constraints]
-set out_dir      [setting_from_env POWER_OUT     build/power_corners]
+set out_dir      [setting_from_env POWER_OUT     build/$level/power_corners]
 set threads      [setting_from_env POWER_THREADS 2]
 set modes        {func shift}
 

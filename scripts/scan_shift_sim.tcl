@@ -5,8 +5,8 @@
 
 source flow/settings.tcl
 
-set design_file  [setting_from_env NETCHECK_DESIGN build/flow/place.def]
-set out_dir      [setting_from_env NETCHECK_OUT    build/netchecks/scan]
+set design_file  [setting_from_env NETCHECK_DESIGN build/$level/flow/place.def]
+set out_dir      [setting_from_env NETCHECK_OUT    build/$level/netchecks/scan]
 set sim_command  [setting_from_env NETLIST_SIM     ""]
 set sim_timeout  [setting_from_env NETCHECK_TIMEOUT 1800]
 set harness      tests/scan_shift_tb.sv

@@ -5,8 +5,8 @@
 
 source flow/settings.tcl
 
-set signoff_out [setting_from_env SIGNOFF_OUT           build/signoff/$design]
-set out_dir     [setting_from_env TIMING_RECORD_OUT     build/timing_record]
+set signoff_out [setting_from_env SIGNOFF_OUT           build/signoff/$level]
+set out_dir     [setting_from_env TIMING_RECORD_OUT     build/$level/timing_record]
 set jobs        [setting_from_env TIMING_RECORD_JOBS    3]
 set time_limit  [setting_from_env TIMING_RECORD_TIMEOUT 3600]
 set report_file $signoff_out/report.json

@@ -5,8 +5,8 @@
 
 source flow/settings.tcl
 
-set design_file  [setting_from_env NETCHECK_DESIGN build/synth/leine_acq.v]
-set out_dir      [setting_from_env NETCHECK_OUT    build/netchecks/x]
+set design_file  [setting_from_env NETCHECK_DESIGN build/$level/synth/leine_acq.v]
+set out_dir      [setting_from_env NETCHECK_OUT    build/$level/netchecks/x]
 set sim_command  [setting_from_env NETLIST_SIM     ""]
 set sim_timeout  [setting_from_env NETCHECK_TIMEOUT 900]
 set harness      tests/x_after_reset_tb.sv
