@@ -12,6 +12,109 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------
+# Lane and bank seeds
+# ----------------------------------------------------------------------
+
+# The placer closes a region to every cell outside its group, so a lane
+# cannot be fenced with its logic left free. Instead each lane's
+# registers are spread over the band beside its bank, and each bank's
+# crossbar selects over a strip along its pin edge, and held there for
+# the first placement. The logic gathers round them, and the registers
+# are then set free for the timing-driven placement. The bank's own
+# registers find its pin edge unaided.
+proc bank_of_register {name} {
+  if {[regexp {^u_lane\\?\[(\d+)\\?\]\.} $name -> index]} {
+    return $index
+  }
+  set widths {bank_valid 1 bank_first 1 bank_clip 1 bank_addr 9 bank_i 16 bank_q 16}
+  if {[regexp {^u_crossbar\.(bank_[a-z]+)\\?\[(\d+)\\?\]} $name -> field bit]
+      && [dict exists $widths $field]} {
+    return [expr {$bit / [dict get $widths $field]}]
+  }
+  return ""
+}
+
+# Registers in rows and columns of equal pitch over a box
+proc spread {insts box} {
+  lassign $box left bottom right top
+  set count   [llength $insts]
+  set width   [expr {double($right - $left)}]
+  set height  [expr {double($top - $bottom)}]
+  set columns [expr {max(1, int(ceil(sqrt($count * $width / $height))))}]
+  set rows    [expr {int(ceil(double($count) / $columns))}]
+  set index 0
+  foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
+    set x [expr {round($left + ($index % $columns + 0.5) * $width / $columns)}]
+    set y [expr {round($bottom + ($index / $columns + 0.5) * $height / $rows)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+}
+
+set seeded {}
+if {$lane_regions} {
+  set core        [$block getCoreArea]
+  set core_left   [$core xMin]
+  set core_right  [$core xMax]
+  set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set halo        [expr {round($macro_halo * $dbu)}]
+  set depth       [expr {round($edge_depth * $dbu)}]
+  set reach       [expr {round($macro_gap * $dbu / 2)}]
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name  [$inst getName]
+    set index [bank_of_register $name]
+    if {$index ne ""} {
+      set kind [expr {[string match u_lane* $name] ? "lane" : "edge"}]
+      lappend members($kind,$index) $inst
+    }
+  }
+
+  set banks [find_macros $bank_master {^u_bank\\?\[(\d+)\\?\]}]
+  foreach index [lsort -integer [dict keys $banks]] {
+    set box   [[dict get $banks $index] getBBox]
+    set left  [expr {max($core_left, [$box xMin] - $reach)}]
+    set right [expr {min($core_right, [$box xMax] + $reach)}]
+    if {$index < 4} {
+      set edge_top    [expr {[$box yMin] - $halo}]
+      set edge_bottom [expr {$edge_top - $depth}]
+      set lane_box    [list $left $core_middle $right $edge_bottom]
+    } else {
+      set edge_bottom [expr {[$box yMax] + $halo}]
+      set edge_top    [expr {$edge_bottom + $depth}]
+      set lane_box    [list $left $edge_top $right $core_middle]
+    }
+    # West lanes stop short of the sample buffer rows that they overlap.
+    foreach buffer [dict values [find_macros $buffer_master {^u_buf\\?\[(\d+)\\?\]}]] {
+      set other [$buffer getBBox]
+      if {[$other xMax] <= $left || [$other xMin] >= $right} {
+        continue
+      }
+      if {$index < 4} {
+        lset lane_box 1 [expr {max([lindex $lane_box 1], [$other yMax] + $halo)}]
+      } else {
+        lset lane_box 3 [expr {min([lindex $lane_box 3], [$other yMin] - $halo)}]
+      }
+    }
+    set edge_box [list [$box xMin] $edge_bottom [$box xMax] $edge_top]
+    foreach {kind area} [list edge $edge_box lane $lane_box] {
+      if {![info exists members($kind,$index)]} {
+        error "no registers of $kind $index"
+      }
+      spread $members($kind,$index) $area
+      set seeded [concat $seeded $members($kind,$index)]
+      puts [format "%-4s %d  %4d registers over %.0f x %.0f um" $kind $index \
+        [llength $members($kind,$index)] [expr {([lindex $area 2] - [lindex $area 0]) / double($dbu)}] \
+        [expr {([lindex $area 3] - [lindex $area 1]) / double($dbu)}]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
 # First global placement
 # ----------------------------------------------------------------------
 
@@ -21,6 +124,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # so removing every buffer is safe here.
 remove_buffers
 global_placement -density $place_density
+foreach inst $seeded {
+  $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------
 # Scan chains

@@ -122,6 +122,12 @@ set macro_strap_offset  5.0
 # Placement
 # ----------------------------------------------------------------------
 
+# With eight lanes, lane i serves bank i whenever every lane is on, so
+# each lane's registers are held beside its bank. Six lanes step over
+# the banks in turn and stay unguided.
+set lane_regions        [dict get {leine_acq 0 leine_acq8 1} $level]
+set edge_depth          120.0
+
 set signal_layers       Metal2-TopMetal1
 set clock_layers        Metal2-TopMetal1
 set place_density       0.70
