@@ -43,3 +43,16 @@ proc find_macros {master index_pattern} {
   }
   return $found
 }
+
+# The bank that a lane register or a crossbar select serves, or ""
+proc bank_of_register {name} {
+  if {[regexp {^u_lane\\?\[(\d+)\\?\]\.} $name -> index]} {
+    return $index
+  }
+  set widths {bank_valid 1 bank_first 1 bank_clip 1 bank_addr 9 bank_i 16 bank_q 16}
+  if {[regexp {^u_crossbar\.(bank_[a-z]+)\\?\[(\d+)\\?\]} $name -> field bit]
+      && [dict exists $widths $field]} {
+    return [expr {$bit / [dict get $widths $field]}]
+  }
+  return ""
+}

@@ -22,18 +22,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # the first placement. The logic gathers round them, and the registers
 # are then set free for the timing-driven placement. The bank's own
 # registers find its pin edge unaided.
-proc bank_of_register {name} {
-  if {[regexp {^u_lane\\?\[(\d+)\\?\]\.} $name -> index]} {
-    return $index
-  }
-  set widths {bank_valid 1 bank_first 1 bank_clip 1 bank_addr 9 bank_i 16 bank_q 16}
-  if {[regexp {^u_crossbar\.(bank_[a-z]+)\\?\[(\d+)\\?\]} $name -> field bit]
-      && [dict exists $widths $field]} {
-    return [expr {$bit / [dict get $widths $field]}]
-  }
-  return ""
-}
-
 # Registers in rows and columns of equal pitch over a box
 proc spread {insts box} {
   lassign $box left bottom right top

@@ -3,7 +3,7 @@
 # Floorplan and scan targets of the placed design
 # ----------------------------------------------------------------------
 
-source flow/settings.tcl
+source flow/common.tcl
 
 # Tolerances of the specification's outline
 set utilization_tolerance 0.005
@@ -232,6 +232,81 @@ if {$intruders == 0} {
   pass "12 macros R0 or MX, fixed, with clear keep-outs of $macro_halo um"
 } else {
   miss "$intruders cells in macro keep-outs"
+}
+
+# ----------------------------------------------------------------------
+# Bank rows, lanes and bank selects
+# ----------------------------------------------------------------------
+
+# Where the lanes are seeded, banks 0 to 3 stand flush with the north
+# core edge and 4 to 7 with the south one. The registers of lane i must
+# then lie, on average, within bank i's span and on its side of the core,
+# and bank i's crossbar selects within the seeded strip of its pin edge.
+if {$lane_regions} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set reach  [expr {round($macro_gap * $dbu / 2)}]
+  # Seeded selects may drift out of their strip in the timing-driven
+  # placement, which is allowed up to a quarter of its depth.
+  set strip  [expr {round(($macro_halo + 1.25 * $edge_depth) * $dbu)}]
+  set farthest 0
+  foreach inst [$block getInsts] {
+    if {![is_scan_register $inst]} {
+      continue
+    }
+    set index [bank_of_register [$inst getName]]
+    if {$index eq ""} {
+      continue
+    }
+    set kind [expr {[string match u_lane* [$inst getName]] ? "lane" : "select"}]
+    set box [$inst getBBox]
+    lappend centres($kind,$index) [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                        [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set placed_right 0
+  foreach inst $macros {
+    if {![regexp {^u_bank\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+      continue
+    }
+    set box   [$inst getBBox]
+    set north [expr {$index < 4}]
+    # The macro placer keeps the pin grid, which may leave a bank less
+    # than a row short of the edge.
+    set row [expr {round($row_height * $dbu)}]
+    if {$north && [$core yMax] - [$box yMax] >= $row || !$north && [$box yMin] - [$core yMin] >= $row} {
+      miss "bank $index is not flush with the [expr {$north ? "north" : "south"}] core edge"
+    }
+    foreach kind {lane select} {
+      if {![info exists centres($kind,$index)]} {
+        miss "no $kind registers of bank $index"
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      foreach centre $centres($kind,$index) {
+        set x [expr {$x + [lindex $centre 0]}]
+        set y [expr {$y + [lindex $centre 1]}]
+      }
+      set x [expr {$x / [llength $centres($kind,$index)]}]
+      set y [expr {$y / [llength $centres($kind,$index)]}]
+      if {$x < [$box xMin] - $reach || $x > [$box xMax] + $reach} {
+        miss [format "$kind registers of bank $index centred at x %.0f um, outside the bank's span" [um $x]]
+      } elseif {$kind eq "lane" && ($north ? $y < $middle : $y > $middle)} {
+        miss [format "lane $index centred at y %.0f um, on the far side of the core" [um $y]]
+      } elseif {$kind eq "select" && ($north ? $y < [$box yMin] - $strip : $y > [$box yMax] + $strip)} {
+        miss [format "bank $index selects centred %.0f um from its pin edge" \
+          [um [expr {$north ? [$box yMin] - $y : $y - [$box yMax]}]]]
+      } else {
+        incr placed_right
+        if {$kind eq "select"} {
+          set farthest [expr {max($farthest, $north ? [$box yMin] - $y : $y - [$box yMax])}]
+        }
+      }
+    }
+  }
+  if {$placed_right == 16} {
+    pass [format "bank rows north and south, lanes 0 to 7 beside their banks, bank selects %.0f um or less from their pin edges" [um $farthest]]
+  }
 }
 
 # ----------------------------------------------------------------------
