@@ -155,6 +155,14 @@ $(FLOW_OUT)/place.png: $(STAMP_DIR)/picture.md5
 ECO_EDITS    ?=
 FINISH_STAGE ?= eco
 BACKEND_COMMON := $(LAYOUT_COMMON) flow/settings_backend.tcl flow/clock_nets.tcl
+EXTRACTION     := flow/extract.tcl flow/settings.tcl flow/settings_backend.tcl
+
+# Sign-off's extraction of a routed DEF into the three corner SPEF files
+# $(1) DEF, $(2) output folder, $(3) log
+define run_extraction
+	EXTRACT_DEF=$(1) EXTRACT_DIR=$(2) FLOW_OUT=$(FLOW_OUT) openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
+	  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
 
 $(eval $(call stamp,cts,$(FLOW_OUT)/place.odb $(SDC_FILES) flow/cts.tcl $(VIEW_DIR)/trunk_rule.tcl $(BACKEND_COMMON)))
 $(eval $(call stamp,route,$(FLOW_OUT)/cts.odb $(SDC_FILES) flow/route.tcl $(BACKEND_COMMON)))
@@ -213,7 +221,7 @@ VIEWS_DIR    := $(FLOW_OUT)/views
 VIEW_MODES   := func shift
 VIEW_CORNERS := slow typ fast
 
-$(eval $(call stamp,views,$(FLOW_OUT)/$(FINISH_STAGE).odb $(FLOW_OUT)/leine_acq.gds $(FLOW_OUT)/leine_acq.def $(SDC_FILES) flow/views.tcl $(BACKEND_COMMON),FINISH_STAGE=$(FINISH_STAGE)))
+$(eval $(call stamp,views,$(FLOW_OUT)/$(FINISH_STAGE).odb $(FLOW_OUT)/leine_acq.gds $(FLOW_OUT)/leine_acq.def $(SDC_FILES) flow/views.tcl $(EXTRACTION) $(BACKEND_COMMON),FINISH_STAGE=$(FINISH_STAGE)))
 
 views: $(VIEWS_DIR)/manifest.txt
 
@@ -225,8 +233,7 @@ $(VIEWS_DIR)/manifest.txt: $(STAMP_DIR)/views.md5
 	rm -rf $(VIEWS_DIR) $(FLOW_OUT)/views_work
 	mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_OUT)/leine_acq.gds $(VIEWS_DIR)/$(LEVEL).gds
-	VIEW_STEP=parasitics FLOW_OUT=$(FLOW_OUT) openroad -no_init -threads $(THREADS) -exit flow/views.tcl \
-	  > $(FLOW_OUT)/views_parasitics.log 2>&1 || { tail -20 $(FLOW_OUT)/views_parasitics.log; exit 1; }
+	$(call run_extraction,$(FLOW_OUT)/leine_acq.def,$(VIEWS_DIR),$(FLOW_OUT)/views_parasitics.log)
 	VIEW_STEP=layout $(call run_layout_script,flow/views.tcl,$(FLOW_OUT)/views_layout.log)
 	for mode in $(VIEW_MODES); do \
 	  VIEW_STEP=sdc VIEW_MODE=$$mode $(call run_layout_script,flow/views.tcl,$(FLOW_OUT)/views_sdc_$$mode.log); \

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # views.tcl
-# Hand-off abstract, parasitics, timing models and constraints
+# Hand-off abstract, timing models and constraints
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -22,11 +22,6 @@ set corners {
   fast  {fast_1p32V_m40C  fast_1p32V_m40C  fast_1p32V_m55C  min}
 }
 
-# The extraction rules are nominal only. Sign-off takes the max and min
-# corners as the nominal capacitance scaled by the spread of the kit's
-# other rule sets, and these views do the same.
-set capacitance_scale {max 1.12 nom 1 min 0.88}
-
 # One corner a session. With several corners loaded, every timing model
 # gets the clock-to-output of the slowest.
 proc read_corner {name} {
@@ -47,7 +42,7 @@ proc read_corner {name} {
   read_db $::flow_out/$::stage.odb
   set spef $::views_dir/${::design}_$rc.spef
   if {![file exists $spef]} {
-    error "missing $spef, written by the parasitics step"
+    error "missing $spef, written by the extraction"
   }
   read_spef -corner $name $spef
   set ::clock_tree_built 1
@@ -60,51 +55,6 @@ proc mode_sdc {mode} {
     error "VIEW_MODE $mode has no $path"
   }
   return $path
-}
-
-# ----------------------------------------------------------------------
-# Parasitics step: sign-off's extraction at three corners
-# ----------------------------------------------------------------------
-
-# The router's own extraction gave about 5% more capacitance than
-# sign-off's from the same rules, and 90 ps less setup slack on the worst
-# path. The hand-off parasitics are therefore extracted by OpenROAD from
-# the DEF, as sign-off does, with the via resistance of the technology LEF.
-if {$step eq "parasitics"} {
-  foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
-    read_lef $lef
-  }
-  read_def $flow_out/$design.def
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT"} {
-      puts "via resistance [$layer getName] [$layer getResistance]"
-    }
-  }
-
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $extraction_rules
-  set nominal $views_dir/${design}_nom.spef
-  write_spef $nominal
-
-  foreach rc {max min} {
-    set source_handle [open $nominal r]
-    set target_handle [open $views_dir/${design}_$rc.spef w]
-    set scaled 0
-    while {!$scaled && [gets $source_handle line] >= 0 && ![string match "*D_NET*" $line]} {
-      if {$line eq "*C_UNIT 1 PF"} {
-        set line "*C_UNIT [dict get $capacitance_scale $rc] PF"
-        set scaled 1
-      }
-      puts $target_handle $line
-    }
-    fcopy $source_handle $target_handle
-    close $source_handle
-    close $target_handle
-    if {!$scaled} {
-      error "$nominal has no *C_UNIT 1 PF line ahead of its nets"
-    }
-  }
-  exit
 }
 
 # ----------------------------------------------------------------------
@@ -325,4 +275,4 @@ if {$step eq "manifest"} {
   exit
 }
 
-error "VIEW_STEP must be parasitics, layout, model, sdc or manifest, not $step"
+error "VIEW_STEP must be layout, model, sdc or manifest, not $step"
