@@ -164,10 +164,21 @@ define run_extraction
 	  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
+ROUTE_RC    := $(FLOW_OUT)/route_rc
+ROUTE_SPEFS := $(foreach rc,max nom min,$(ROUTE_RC)/leine_acq_$(rc).spef)
+
 $(eval $(call stamp,cts,$(FLOW_OUT)/place.odb $(SDC_FILES) flow/cts.tcl $(VIEW_DIR)/trunk_rule.tcl $(BACKEND_COMMON)))
 $(eval $(call stamp,route,$(FLOW_OUT)/cts.odb $(SDC_FILES) flow/route.tcl $(BACKEND_COMMON)))
-$(eval $(call stamp,eco,$(FLOW_OUT)/route.odb $(SDC_FILES) flow/eco.tcl $(BACKEND_COMMON),ECO_EDITS=$(ECO_EDITS)))
+$(eval $(call stamp,route_rc,$(FLOW_OUT)/route.def $(EXTRACTION)))
+$(eval $(call stamp,eco,$(FLOW_OUT)/route.odb $(ROUTE_SPEFS) $(SDC_FILES) flow/eco.tcl $(EXTRACTION) $(BACKEND_COMMON),ECO_EDITS=$(ECO_EDITS)))
 $(eval $(call stamp,finish,$(FLOW_OUT)/$(FINISH_STAGE).odb flow/finish.tcl flow/merge_gds.py $(BACKEND_COMMON),FINISH_STAGE=$(FINISH_STAGE)))
+
+$(FLOW_OUT)/route.def: $(FLOW_OUT)/route.odb
+
+# The ECO repairs on these and extracts its own DEF the same way at its end.
+$(ROUTE_SPEFS) &: $(STAMP_DIR)/route_rc.md5
+	rm -rf $(ROUTE_RC)
+	$(call run_extraction,$(FLOW_OUT)/route.def,$(ROUTE_RC),$(FLOW_OUT)/route_rc.log)
 
 $(FLOW_OUT)/eco.odb: export ECO_EDITS := $(ECO_EDITS)
 

@@ -18,13 +18,31 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_net_routing -layers $trunk_layers [get_nets [lmap net [trunk_nets] {$net getName}]]
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+
+# Sign-off's extraction of the routed DEF, with the slow corner at max RC
+# and the fast corner at min RC. Nets that the edits change are timed on
+# estimates until the final extraction.
+proc read_parasitics {folder} {
+  foreach {corner rc} {slow max fast min} {
+    set spef $folder/${::design}_$rc.spef
+    if {![file exists $spef]} {
+      error "missing $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $flow_out/${base}_rc
 
 proc report_slack {label} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
   set tns   [expr {[sta::total_negative_slack_cmd max] * 1e9}]
   puts [format "%-16s setup WNS %7.3f  TNS %10.3f  hold WNS %7.3f" $label $setup $tns $hold]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%-16s %-4s setup WNS %7.3f  hold WNS %7.3f" "" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
 }
 report_slack "before"
 
@@ -89,7 +107,13 @@ foreach name [array names touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed] cells added or resized, [array size touched] nets to route again"
+set added 0
+foreach inst $changed {
+  if {![info exists before([$inst getName])]} {
+    incr added
+  }
+}
+puts "eco: $added cells added, [expr {[llength $changed] - $added}] resized, [array size touched] nets to route again"
 
 global_route -end_incremental
 
@@ -108,12 +132,35 @@ save_stage eco
 write_def $flow_out/eco.def
 write_verilog $flow_out/eco.v
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+# ----------------------------------------------------------------------
+# Final timing
+# ----------------------------------------------------------------------
+
+# The ECO's own DEF is extracted again, by the script that the routed
+# design and the hand-off views take.
+set env(EXTRACT_DEF) $flow_out/eco.def
+set env(EXTRACT_DIR) $flow_out/eco_rc
+file delete -force $flow_out/eco_rc
+if {[catch {exec openroad -no_init -threads [thread_count] -exit flow/extract.tcl \
+              > $flow_out/eco_rc.log 2>@1} message]} {
+  puts $message
+  error "extraction of $flow_out/eco.def failed, see $flow_out/eco_rc.log"
+}
+read_parasitics $flow_out/eco_rc
 report_slack "after"
+
 set report $flow_out/eco.rpt
 report_worst_slack -max -digits 3 > $report
 report_tns -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 report_tns -min -digits 3 >> $report
+set handle [open $report a]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  foreach {check side} {setup max hold min} {
+    puts $handle [format "worst slack %s %s %.3f" $check $corner [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
+  }
+}
+close $handle
 report_checks -path_delay max -group_path_count 10 -format end -scenes slow >> $report
 report_checks -path_delay min -group_path_count 10 -format end -scenes fast >> $report

@@ -89,7 +89,7 @@ Other targets:
 | `make synth` | synthesis of the RTL |
 | `make place` | floorplan, macros, pins, grid, scan chains, placement, floorplan check |
 | `make finish` | clock tree, routing, fill, the ECO on the routed design, DEF, netlist, SPEF and GDS |
-| `make eco` | the scripted ECO alone (slew, setup and hold repair on the routed extraction) |
+| `make eco` | the scripted ECO alone (slew, setup and hold repair on sign-off's extraction of the routed DEF) |
 | `make signoff` | every stage from a clean build, then the whole `signoff` run and the project's own checks |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode, manifest |
 | `make views-check` | times every port through the Liberty models and through the netlist with its SPEF |
