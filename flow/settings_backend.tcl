@@ -32,8 +32,12 @@ set typical_slew_limit  0.150
 set hold_margin         0.1
 # Sign-off's extraction gave slews up to 10% above the flow's estimate
 set slew_margin         15
-# The ECO aims past what sign-off's extraction took from the flow's
-set eco_hold_margin     0.1
+# The ECO times sign-off's own extraction of the routed DEF. On it the
+# flow read fast-corner hold at every register and macro input between
+# 20 ps below and 5 ps above sign-off, so 0.02 ns of padding covers the
+# optimistic side four times over. The 0.1 ns before covered the 58 ps
+# by which the router's extraction read hold above sign-off.
+set eco_hold_margin     0.02
 set eco_setup_margin    0.15
 set cts_setup_margin    0.0
 
