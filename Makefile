@@ -165,7 +165,7 @@ define run_extraction
 endef
 
 ROUTE_RC    := $(FLOW_OUT)/route_rc
-ROUTE_SPEFS := $(foreach rc,max nom min,$(ROUTE_RC)/leine_acq_$(rc).spef)
+ROUTE_SPEFS := $(foreach rc,max nom min,$(ROUTE_RC)/$(LEVEL)_$(rc).spef)
 
 $(eval $(call stamp,cts,$(FLOW_OUT)/place.odb $(SDC_FILES) flow/cts.tcl $(VIEW_DIR)/trunk_rule.tcl $(BACKEND_COMMON)))
 $(eval $(call stamp,route,$(FLOW_OUT)/cts.odb $(SDC_FILES) flow/route.tcl $(BACKEND_COMMON)))

@@ -24,7 +24,7 @@ set_net_routing -layers $trunk_layers [get_nets [lmap net [trunk_nets] {$net get
 # estimates until the final extraction.
 proc read_parasitics {folder} {
   foreach {corner rc} {slow max fast min} {
-    set spef $folder/${::design}_$rc.spef
+    set spef $folder/${::level}_$rc.spef
     if {![file exists $spef]} {
       error "missing $spef"
     }

@@ -30,7 +30,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # Nominal corner
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
-set nominal $extract_dir/${design}_nom.spef
+set nominal $extract_dir/${level}_nom.spef
 write_spef $nominal
 
 # Max and min corners
@@ -41,7 +41,7 @@ set capacitance_scale {max 1.12 min 0.88}
 
 foreach rc {max min} {
   set source_handle [open $nominal r]
-  set target_handle [open $extract_dir/${design}_$rc.spef w]
+  set target_handle [open $extract_dir/${level}_$rc.spef w]
   set scaled 0
   while {!$scaled && [gets $source_handle line] >= 0 && ![string match "*D_NET*" $line]} {
     if {$line eq "*C_UNIT 1 PF"} {

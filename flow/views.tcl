@@ -40,7 +40,7 @@ proc read_corner {name} {
   }
 
   read_db $::flow_out/$::stage.odb
-  set spef $::views_dir/${::design}_$rc.spef
+  set spef $::views_dir/${::level}_$rc.spef
   if {![file exists $spef]} {
     error "missing $spef, written by the extraction"
   }
@@ -66,12 +66,12 @@ if {$step eq "layout"} {
   set block [ord::get_db_block]
 
   # Fillers carry no signal, so the netlist leaves them out.
-  write_verilog -remove_cells $fill_cells $views_dir/$design.v
+  write_verilog -remove_cells $fill_cells $views_dir/$level.v
 
   # Abstract
   # Every layer is closed over the whole die, because the chip routes no
   # wire over the block.
-  set raw_lef $work_dir/$design.lef
+  set raw_lef $work_dir/$level.lef
   write_abstract_lef -bloat_occupied_layers $raw_lef
 
   # Antenna areas of the ports
@@ -182,7 +182,7 @@ if {$step eq "layout"} {
     error "pin $pin has no end in $raw_lef"
   }
 
-  set handle [open $views_dir/$design.lef w]
+  set handle [open $views_dir/$level.lef w]
   puts -nonewline $handle [join $output \n]
   close $handle
   puts "antenna areas written for [dict size $gate_area] pins, [llength $changed] differ from the abstract writer's: $changed"
@@ -213,8 +213,8 @@ if {$step eq "model"} {
   }
   read_sdc $sdc_copy/[file tail [mode_sdc $mode]]
 
-  write_timing_model -corner $corner -library_name ${design}_${mode}_$corner_name \
-    -cell_name $design $views_dir/${design}_${mode}_$corner_name.lib
+  write_timing_model -corner $corner -library_name ${level}_${mode}_$corner_name \
+    -cell_name $design $views_dir/${level}_${mode}_$corner_name.lib
   exit
 }
 
@@ -227,7 +227,7 @@ if {$step eq "model"} {
 if {$step eq "sdc"} {
   read_corner slow
   read_sdc [mode_sdc $mode]
-  write_sdc -digits 6 $views_dir/${design}_$mode.sdc
+  write_sdc -digits 6 $views_dir/${level}_$mode.sdc
   exit
 }
 
@@ -236,20 +236,21 @@ if {$step eq "sdc"} {
 # ----------------------------------------------------------------------
 
 if {$step eq "manifest"} {
-  set views [list $design.gds $design.lef $design.v]
+  set views [list $level.gds $level.lef $level.v]
   foreach rc {max nom min} {
-    lappend views ${design}_$rc.spef
+    lappend views ${level}_$rc.spef
   }
   foreach mode [setting_from_env VIEW_MODES "func shift"] {
-    lappend views ${design}_$mode.sdc
+    lappend views ${level}_$mode.sdc
     foreach corner [dict keys $corners] {
-      lappend views ${design}_${mode}_[lindex [dict get $corners $corner] 0].lib
+      lappend views ${level}_${mode}_[lindex [dict get $corners $corner] 0].lib
     }
   }
 
   set commit [exec git rev-parse HEAD]
   set changes [split [exec git status --porcelain] \n]
-  set lines [list "commit  $commit" "layout  $flow_out/$stage.odb"]
+  # The views of either level hold the cell leine_acq.
+  set lines [list "level   $level" "cell    $design" "commit  $commit" "layout  $flow_out/$stage.odb"]
   if {[llength $changes] == 0} {
     lappend lines "tree    clean"
   } else {

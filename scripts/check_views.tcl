@@ -191,11 +191,11 @@ proc read_corner_libraries {} {
 # ----------------------------------------------------------------------
 
 if {$step eq "netlist"} {
-  set commands [sdc_commands $views_dir/${design}_$mode.sdc]
+  set commands [sdc_commands $views_dir/${level}_$mode.sdc]
   read_corner_libraries
-  read_verilog [require $views_dir/$design.v]
+  read_verilog [require $views_dir/$level.v]
   link_design $design
-  read_spef [require $views_dir/${design}_[corner_entry 3].spef]
+  read_spef [require $views_dir/${level}_[corner_entry 3].spef]
 
   # Everything but the referenced port delays first, to measure the
   # reference registers' clock arrival.
@@ -290,7 +290,7 @@ if {$step eq "netlist"} {
 # ----------------------------------------------------------------------
 
 if {$step eq "model"} {
-  set model [require $model_dir/${design}_${mode}_[corner_entry 0].lib]
+  set model [require $model_dir/${level}_${mode}_[corner_entry 0].lib]
   set cell_view [corner_entry 1]
   read_liberty [require $view_dir/sg13g2_stdcell_$cell_view.lib]
   read_liberty $model

@@ -48,9 +48,17 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# A routed stage is timed on its sign-off extraction, max RC at the slow
+# corner and nominal at the typical one.
 if {$routed} {
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
-  set parasitics extracted
+  foreach {corner rc} {slow max typical nom} {
+    set spef $flow_out/${stage}_rc/${level}_$rc.spef
+    if {![file exists $spef]} {
+      fail "no extraction $spef of the routed stage $stage"
+    }
+    read_spef -corner $corner $spef
+  }
+  set parasitics "sign-off extraction"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
