@@ -174,5 +174,52 @@ for it. Its findings and their fixes are listed in the table below.
    |      | width.                                   |          |                                          |                          |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------+
 
+3. Round 3, derivative leine_acq8
+=================================
+
+The eight-lane derivative was reviewed in one round against its budgets
+and limits, with the measured figures of release 1.0. Its findings are
+listed in the table below.
+
+.. table:: Round 3
+
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | Case | Failing case                             | Severity | Fix, or reason for none                  | Covered by               |
+   +======+==========================================+==========+==========================================+==========================+
+   | D1   | The top sets LANES = 6 as a parameter,   | high     | One RTL change, the define               | Sign-off function run of |
+   |      | sign-off's benches cannot override it,   |          | LEINE_ACQ_LANES with a default of 6,     | leine_acq8 (bench prints |
+   |      | and a design description passes only     |          | defined to 8 in the derivative's design  | lanes 8 and 21,039       |
+   |      | defines. The bench then builds six       |          | description, with its reason in the      | cycles); rtl and equiv   |
+   |      | lanes, prints lanes 6 and 28,079 cycles, |          | specification's RTL freeze section.      | checks of both levels;   |
+   |      | and both throughput goals fail (8 lanes, |          | Synthesis and the equivalence checks     | make netlist-check (the  |
+   |      | at most 23,000 cycles). Synthesis with   |          | take the same define. The rebuilt        | six-lane netlist's       |
+   |      | LANES = 8 as its own parameter gives an  |          | six-lane netlist equals release 1.0's.   | SHA-256 against release  |
+   |      | eight-lane netlist that sign-off's RTL   |          |                                          | 1.0); record in          |
+   |      | check compares with six-lane RTL.        |          |                                          | runs/leine_acq8_closure  |
+   |      |                                          |          |                                          | .rst, section 1          |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | D2   | The cells ceiling doubled the estimate   | medium   | cells = 210,000, twice the estimate of   | Size check of the        |
+   |      | of 128,000 placed instances, which count |          | about 105,000 synthesized cells at eight | derivative's sign-off    |
+   |      | the clock tree, hold buffers and ties,   |          | lanes, as for leine_acq.                 | run, with its counted    |
+   |      | so the size check, which allows 1.5      |          |                                          | and planned cells        |
+   |      | times the planned cells, would pass up   |          |                                          | (runs/leine_acq8_closure |
+   |      | to 384,000 cells.                        |          |                                          | .rst)                    |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | D3   | The locked testbench instantiates        | medium   | The derivative is signed off as module   | make views LEVEL=leine_  |
+   |      | leine_acq. A top named leine_acq8 fails  |          | leine_acq and its views keep that cell   | acq8 (manifest) and make |
+   |      | to elaborate in every bench, gate and    |          | name. The level name is carried by the   | views-check on them      |
+   |      | mutant run, and renamed copies of a      |          | view files' names and the manifest, and  |                          |
+   |      | layout signed off as leine_acq would be  |          | the integration notes say that the       |                          |
+   |      | views that DRC, LVS and the views check  |          | receiver ASIC carries one such block.    |                          |
+   |      | never read.                              |          |                                          |                          |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+
+The round found sound the derivative's outline by the specification's
+rule, the cycle count at eight lanes, the testbench at eight lanes, the
+bank read slack, the lane, crossbar and bank address paths, clock
+insertion and skew on the wider die, clock slew, IR drop, and the trial
+placement on rows.
+
+
 A later change of the architecture is reviewed in the same way, and its
 findings are added here as a new round.

@@ -17,6 +17,10 @@ and the bit-exact arithmetic are specified in the Leine-ACQ interface
 document. This document covers the architecture, the floorplan and the
 clocking.
 
+The eight-lane derivative ``leine_acq8`` is the same module with
+``LANES`` = 8, laid out on an outline of its own. Section 16 gives what
+differs. Everything else in this document holds for both levels.
+
 Figures that rest on an estimate, or on the kit's SRAM timing model before
 extraction, are marked "estimate". They were derived before the first
 synthesis. Measured figures are in section 14 and in the records in runs/,
@@ -400,6 +404,7 @@ figures are given in the table below.
    Starting utilization                62.0%
    ==================================  ==============================
 
+The derivative's outline is derived by the same rule in section 16.1.
 These numbers are set in the flow's settings and are not recomputed from a
 netlist, so the abstract that the chip places stays where it is when an ECO
 adds cells. The floorplan check holds the starting utilization of the
@@ -591,6 +596,16 @@ change of the RTL needs a reason from a report, a review or a failing test.
    Die                                 2825.28 x 1765.79 um
    ==================================  ======================
 
+One change was made after the freeze. The lane count is set by the define
+``LEINE_ACQ_LANES``, with a default of 6, in place of a fixed parameter
+value in the top level. The reason is the derivative of section 16. Its
+sign-off benches instantiate ``leine_acq`` and cannot override a
+parameter, so they would build six lanes, and sign-off's RTL check would
+compare an eight-lane netlist with six-lane RTL (design review, round 3,
+case D1). Synthesis and the equivalence checks take the same define. The
+six-lane netlist synthesized after the change is equal, byte for byte, to
+that of release 1.0 (runs/leine_acq8_closure.rst, section 1).
+
 
 15. Sign-off
 ============
@@ -645,3 +660,67 @@ CI runs on every landing. It runs ``signoff run --only lock,design,bench``,
 the flow at full size through detailed routing, an equivalence check of the
 last netlist of that flow against the RTL, ``signoff run --early`` on the
 placed database, and the floorplan and scan check above.
+
+
+16. Derivative leine_acq8
+=========================
+
+The derivative builds the eight lanes that the statement of work plans.
+A candidate then takes about 21,040 cycles, which is 128 candidates in a
+26.67 ms slot at 125 MHz, where six lanes reach about 119. The module is
+``leine_acq`` with ``LEINE_ACQ_LANES`` defined to 8 in its design
+description, designs/leine_acq8.json. Its ports, clocks, modes, macros,
+long-life view, constraints and budgets are those of ``leine_acq``, and
+the receiver ASIC carries one block, either level. The level name
+``leine_acq8`` is carried by the build folder, the sign-off file
+signoff/leine_acq8.toml, and the names of the hand-off views.
+
+16.1 Outline
+------------
+
+The outline follows the rule of section 10.1, applied once to the
+derivative's own scan-inserted netlist. That netlist enters placement with
+1.724 mm2 of standard cells, and with the 1.590 mm2 of macros it needs a
+core of 5.346 mm2 at 62%. With 425 rows of 3.78 um plus one bank height
+and the same margins, the figures below follow.
+
+.. table:: Outlines of both levels
+
+   ==================================  ==========================  ==========================
+   Figure                              ``leine_acq``               ``leine_acq8``
+   ==================================  ==========================  ==========================
+   Standard cells entering placement   1.428 mm2                   1.724 mm2
+   Core                                2792.64 x 1743.11 um        2925.60 x 1826.27 um
+   Rows                                403                         425
+   Core area                           4.868 mm2                   5.343 mm2
+   Die                                 2825.28 x 1765.79 um        2958.24 x 1848.95 um
+   Die area                            4.989 mm2                   5.470 mm2
+   Die width to height                 1.60001                     1.59996
+   Starting utilization                62.0%                       62.0%
+   Bank arrangement                    BANK3 and BANK7 moved east  rows of four
+   ==================================  ==========================  ==========================
+
+The core is 2,925.60 um wide, more than the 2,882 um that rows of four
+banks need (section 10.2), so the banks stand in the rows of section 10.2
+and the fallback is not used. The floorplan check holds each level to its
+own numbers.
+
+16.2 Lane placement
+-------------------
+
+With eight lanes and all of them on, lane i serves bank i in every cycle.
+Lanes 0 to 3 therefore lie under the north row and lanes 4 to 7 over the
+south row, each beside its own bank, and each bank's crossbar select
+registers lie along its pin edge. Placement seeds this arrangement. Before
+the first global placement, the registers of lane i are spread evenly over
+the band between bank i's pin-edge strip and the middle of the core, clear
+of the sample buffer rows, and the selects of bank i over a 120 um strip
+along its pin edge. They are held there for that placement only, so the
+lane's logic gathers round them, and are then free for the timing-driven
+placement. The bank's own registers find the pin edge unaided. A lane that
+is switched off moves its pairs to other lanes, which then reach distant
+banks, and the registered crossbar gives such a wire a full cycle.
+
+The floorplan check holds each lane's registers, on average, within its
+bank's span and on its bank's side of the core, and each bank's selects
+within 160 um of its pin edge.
