@@ -136,3 +136,67 @@ proc trunk_nets {} {
   }
   return $trunks
 }
+
+# Trunk nets with a wire on a trunk layer narrower than the rule, away
+# from the net's pins. The router tapers a rule net to the default width
+# where the wide wire does not fit, and pin access aside that breaks the
+# trunk rule.
+proc tapered_trunks {trunks widths {pin_reach 5.0}} {
+  if {![info exists ::taper_iterator]} {
+    set ::taper_iterator [odb::dbWireShapeItr]
+    set ::taper_shape    [odb::dbShape]
+  }
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round($pin_reach * $dbu)}]
+  set found {}
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+      }
+    }
+    set pins {}
+    foreach box $boxes {
+      lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                         [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    $::taper_iterator begin $wire
+    while {[$::taper_iterator next $::taper_shape]} {
+      set shape $::taper_shape
+      if {[$shape isVia] || [$::taper_iterator isPatch]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {![dict exists $widths $layer]} {
+        continue
+      }
+      # A landing of half a micron at a via is no run.
+      set narrow [expr {min([$shape getDX], [$shape getDY])}]
+      set length [expr {max([$shape getDX], [$shape getDY])}]
+      if {$narrow >= [dict get $widths $layer] || $length <= $dbu / 2} {
+        continue
+      }
+      set near_pin 0
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} {
+          set near_pin 1
+          break
+        }
+      }
+      if {!$near_pin} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}

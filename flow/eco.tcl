@@ -113,7 +113,22 @@ foreach inst $changed {
     incr added
   }
 }
+# The router tapers a trunk net to the default width where the wide wire
+# did not fit. Such nets are routed again, ahead of the others.
+source $trunk_rule_file
+set trunk_widths {}
+foreach {layer width} $trunk_rule_width {
+  dict set trunk_widths $layer [expr {round($width * [$block getDbUnitsPerMicron])}]
+}
+set tapered [tapered_trunks [trunk_nets] $trunk_widths]
+foreach net $tapered {
+  set touched([$net getName]) $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 puts "eco: $added cells added, [expr {[llength $changed] - $added}] resized, [array size touched] nets to route again"
+puts "eco: [llength $tapered] tapered trunk nets to route again: [lmap net $tapered {$net getName}]"
 
 global_route -end_incremental
 
@@ -125,7 +140,9 @@ global_route -end_incremental
 filler_placement $fill_cells
 global_connect
 check_placement
-detailed_route -output_drc $flow_out/eco_drc.rpt -verbose 1
+detailed_route -first_nets [lmap net $tapered {$net getName}] -output_drc $flow_out/eco_drc.rpt -verbose 1
+set still [tapered_trunks [trunk_nets] $trunk_widths]
+puts "eco: [llength $still] trunk nets tapered after the route: [lmap net $still {$net getName}]"
 check_antennas -report_file $flow_out/eco_antenna.rpt
 
 save_stage eco
