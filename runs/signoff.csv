@@ -15,3 +15,18 @@ leine_acq,setup_slack_ns,0.200495
 leine_acq,synth_cells,87635
 leine_acq,timed_endpoints,48326
 leine_acq,wire_length_um,4.66529e+06
+leine_acq8,bench_candidate_cycles,21039
+leine_acq8,bench_lanes,8
+leine_acq8,cell_area_um2,1.88704e+06
+leine_acq8,core_area_um2,3.99222e+06
+leine_acq8,die_area_um2,5.46964e+06
+leine_acq8,excepted_endpoints,3436
+leine_acq8,exceptions,14
+leine_acq8,hold_slack_ns,0.076813
+leine_acq8,max_delays_ns,48
+leine_acq8,period_ns,8
+leine_acq8,power_mw,191.302
+leine_acq8,setup_slack_ns,0.218169
+leine_acq8,synth_cells,107495
+leine_acq8,timed_endpoints,56356
+leine_acq8,wire_length_um,6.76123e+06
