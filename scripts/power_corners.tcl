@@ -6,7 +6,7 @@
 source flow/settings.tcl
 
 set signoff_out  [setting_from_env SIGNOFF_OUT   build/signoff/$level]
-set config_file  [setting_from_env POWER_CONFIG  signoff/$level.toml]
+set config_file  [setting_from_env POWER_CONFIG  signoff/block.toml]
 set limits_file  [setting_from_env POWER_LIMITS  signoff/$level.limits.toml]
 set constraints  [setting_from_env POWER_SDC_DIR constraints]
 set out_dir      [setting_from_env POWER_OUT     build/$level/power_corners]
