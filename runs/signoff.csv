@@ -1,20 +1,20 @@
 name,figure,value
 leine_acq,bench_candidate_cycles,28079
 leine_acq,bench_lanes,6
-leine_acq,cell_area_um2,1.57426e+06
+leine_acq,cell_area_um2,1.56046e+06
 leine_acq,core_area_um2,4.8664e+06
 leine_acq,die_area_um2,4.98885e+06
 leine_acq,excepted_endpoints,3324
 leine_acq,exceptions,14
-leine_acq,hold_slack_ns,0.051237
+leine_acq,hold_slack_ns,0.064372
 leine_acq,lane_cycles,168474
 leine_acq,max_delays_ns,48
 leine_acq,period_ns,8
-leine_acq,power_mw,143.428
-leine_acq,setup_slack_ns,0.200495
+leine_acq,power_mw,143.006
+leine_acq,setup_slack_ns,0.202599
 leine_acq,synth_cells,87635
 leine_acq,timed_endpoints,48326
-leine_acq,wire_length_um,4.66529e+06
+leine_acq,wire_length_um,4.64379e+06
 leine_acq8,bench_candidate_cycles,21039
 leine_acq8,bench_lanes,8
 leine_acq8,cell_area_um2,1.88704e+06
