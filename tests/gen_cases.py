@@ -301,6 +301,12 @@ for bank in range(8):
     CASES.append(Case("clip_bank%d" % bank, 30 + bank, bank % 4, Settings(1, 8, 104858, 0, THRESHOLD),
                       "tone", (0, 8 + bank, 0), 4300, 4, None))
 
+# Small full-range template burst at SCALE 0 with its peak in bank 7, which
+# only lane 7 serves when eight lanes are on. No rounding hides the lowest
+# product bit there, so the peak metric shows an error in it.
+CASES.append(Case("template_bank7", 40, 2, Settings(2, 0, 107000, 2700, THRESHOLD),
+                  "template", (9, 15, 4), 8, 1, None))
+
 
 def build_window(case):
     rng = Generator(case.seed)
@@ -354,6 +360,29 @@ def check_ties(case, result):
     return max((m for m in metrics if m != result.metric), default=0), len(winners)
 
 
+def lsb_error_metric(settings, template, samples, h):
+    # peak sums with bit 0 of rotated I inverted in its product with the low
+    # four bits of reference Q
+    t, b, r = model.split_hypothesis(h)
+    sum_i = sum_q = 0
+    for k in range(model.SYMBOLS):
+        n = t * settings.tstep + 4 * k
+        bin_term, rate_term = model.phase_terms(n, settings.bin_step, settings.rate_step)
+        index = model.phase_index(bin_term, rate_term, b, r)
+        rotated_i, rotated_q = model.rotate(samples[n][0], samples[n][1], index)
+        ref_i, ref_q = template[k]
+        full_i = rotated_i * ref_i + rotated_q * ref_q
+        full_q = rotated_q * ref_i - rotated_i * ref_q - ((rotated_i ^ 1) - rotated_i) * (ref_q & 15)
+        out_i = model.saturate(model.scale_round(full_i, settings.scale))[0]
+        out_q = model.saturate(model.scale_round(full_q, settings.scale))[0]
+        if k == 0:
+            sum_i, sum_q = out_i, out_q
+        else:
+            sum_i = model.saturate(sum_i + out_i)[0]
+            sum_q = model.saturate(sum_q + out_q)[0]
+    return sum_i * sum_i + sum_q * sum_q
+
+
 def build(case):
     template, samples = build_window(case)
     active = case.settings
@@ -376,6 +405,9 @@ def build(case):
         if product_clip or banks != {case.planted[1] % 8}:
             raise AssertionError("%s: sums clip in banks %s, products clip %d"
                                  % (case.name, sorted(banks), product_clip))
+    if case.kind == "template" and active.scale == 0:
+        if lsb_error_metric(active, template, samples, result.hypothesis) == result.metric:
+            raise AssertionError("%s: peak metric blind to the lowest product bit" % case.name)
     runner_up, ties = check_ties(case, result)
 
     words = model.case_words(active, template, samples, case.channel, result.record)
