@@ -19,3 +19,11 @@ decks = "routine"
 synth = "build/leine_acq8/synth/leine_acq.v"
 def   = "build/leine_acq8/flow/leine_acq.def"
 gds   = "build/leine_acq8/flow/leine_acq.gds"
+
+# Case template_bank7 puts its peak in bank 7 at SCALE 0, so an error in the
+# lowest product bit of lane 7, which only this level builds, reaches the
+# record.
+[[extra_bench]]
+top      = "leine_acq_case_tb"
+files    = ["tests/leine_acq_case_tb.sv"]
+plusargs = ["+case=template_bank7"]
