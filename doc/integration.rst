@@ -11,6 +11,14 @@ in the Leine-ACQ interface document, and the floorplan and clocking in the
 Leine-ACQ specification. These notes give what the chip needs around the
 block.
 
+The block comes as two levels. ``leine_acq`` builds six lanes, and the
+derivative ``leine_acq8`` builds eight on a larger outline, which takes a
+candidate in 21,039 cycles in place of 28,079. Both are module
+``leine_acq``, with the same ports, pin edges, clocks, constraints and
+registers, and the ID register gives the lane count. The receiver ASIC
+carries one such block, of either level. Where the figures differ, both
+are given.
+
 
 1. Clocks
 =========
@@ -42,24 +50,22 @@ at most 0.6 ns over every sink, macros included, at the slow corner with OCV
 and aging. The chip balances its clock tree to the channelizer and the
 demodulators against the insertion delay, so that their registers see the
 clock edge at the same time as the mean arrival inside the block. The
-measured figures of the release layout are given in the following table,
-from the whole sign-off run of commit ``905a3f1``, from the clock report
-of the flow's extraction and from the timing record of that run.
+measured figures of each level's release layout are given in the
+following table, from the whole sign-off run, from the clock report and
+from the timing record of that run, all on sign-off's extraction.
 
 .. table:: Clock insertion and skew, slow corner
 
-   ===========================================  =================  ===============
-   Figure                                       Value              Source
-   ===========================================  =================  ===============
-   Insertion delay, mean over the flip-flops    2.226 ns           Sign-off run
-   Insertion delay, latest sink                 2.397 ns           Clock report
-   Insertion delay, latest sink, sign-off SPEF  2.526 ns           Timing record
-   Spread over the flip-flops                   0.230 ns           Timing record
-   Spread over every sink, macros included      0.432 ns           Clock report
-   Spread over every sink, sign-off SPEF        0.383 ns           Timing record
-   Skew figure of sign-off (flip-flops)         0.212 ns           Sign-off run
-   Lead of the bank macros                      0.232 to 0.249 ns  Timing record
-   ===========================================  =================  ===============
+   ===========================================  =================  =================  ===============
+   Figure                                       ``leine_acq``      ``leine_acq8``     Source
+   ===========================================  =================  =================  ===============
+   Insertion delay, mean over the flip-flops    2.226 ns           2.117 ns           Sign-off run
+   Insertion delay, latest sink                 2.526 ns           2.381 ns           Clock report
+   Spread over the flip-flops                   0.230 ns           0.217 ns           Timing record
+   Spread over every sink, macros included      0.384 ns           0.373 ns           Clock report
+   Skew figure of sign-off (flip-flops)         0.212 ns           0.197 ns           Sign-off run
+   Lead of the bank macros                      0.231 to 0.249 ns  0.227 to 0.238 ns  Timing record
+   ===========================================  =================  =================  ===============
 
 The banks are clocked on purpose about 0.25 ns ahead of their capture
 flip-flops, which gives the SRAM read path time, so the spread over every
@@ -145,45 +151,51 @@ connects its grid to them on TopMetal2. Inside, the block uses Metal1 to
 TopMetal1 for signals and TopMetal2 for its supply straps, so the chip
 routes no wire over the block.
 
-The power of the block is given below by corner and mode. The func figures
-use the switching activity of the testbench's workload run, 1.37 ms of
-sustained traffic, on the release layout. The shift figures are estimates,
-because no scan shift was simulated for power. They assume both clocks at
-25 MHz, every flip-flop output toggling in half of the shift cycles, and
-the SRAMs not selected. The SRAM enables come from flip-flops, so random
-patterns can select them during shift, and that case was not estimated.
-Sign-off's own power check gives 143.43 mW at the slow corner in func,
-0.3% above the table, because it reads the SRAM views with combinational
+The power of each level is given below by corner and mode. The func
+figures use the switching activity of the testbench's workload run, 1.03
+to 1.37 ms of sustained traffic, on the level's release layout. The shift
+figures are estimates, because no scan shift was simulated for power.
+They assume both clocks at 25 MHz, every flip-flop output toggling in half
+of the shift cycles, and the SRAMs not selected. The SRAM enables come from
+flip-flops, so random patterns can select them during shift, and that case
+was not estimated. Sign-off's own power check gives 143.01 mW for
+``leine_acq`` and 191.30 mW for ``leine_acq8`` at the slow corner in func,
+0.27% above the table, because it reads the SRAM views with combinational
 output arcs.
 
 .. table:: Power by corner and mode
 
-   =====  ===============  ==========  ==========  ==========  ============
-   Mode   Corner           Cells (mW)  SRAMs (mW)  Total (mW)  Current (mA)
-   =====  ===============  ==========  ==========  ==========  ============
-   func   slow_1p08V_125C  108.61      34.44       143.04      132.4
-   func   typ_1p20V_25C    131.95      42.05       173.99      145.0
-   func   fast_1p32V_m40C  161.21      54.56       215.77      163.5
-   shift  slow_1p08V_125C  58.01       0.74        58.75       54.4
-   shift  typ_1p20V_25C    69.07       0.99        70.06       58.4
-   shift  fast_1p32V_m40C  84.91       1.90        86.81       65.8
-   =====  ===============  ==========  ==========  ==========  ============
+   =====  ===============  ==============  ==============  ==============  ==============
+   Mode   Corner           ``leine_acq``   ``leine_acq8``  ``leine_acq``   ``leine_acq8``
+                           total (mW)      total (mW)      current (mA)    current (mA)
+   =====  ===============  ==============  ==============  ==============  ==============
+   func   slow_1p08V_125C  142.62          190.79          132.1           176.7
+   func   typ_1p20V_25C    173.48          231.79          144.6           193.2
+   func   fast_1p32V_m40C  215.13          287.79          163.0           218.0
+   shift  slow_1p08V_125C  58.57           73.72           54.2            68.3
+   shift  typ_1p20V_25C    69.83           87.33           58.2            72.8
+   shift  fast_1p32V_m40C  86.53           107.89          65.6            81.7
+   =====  ===============  ==============  ==============  ==============  ==============
 
-Static IR drop is shared between the levels, because their drops add. The
-following table gives the block's share, measured from its TopMetal2 pins
-at the slow corner in func, and what remains for the chip's grid up to
-these pins within the 2.5% budget.
+The SRAMs take 34.4 mW of ``leine_acq``'s and 59.8 mW of ``leine_acq8``'s
+power in func at the slow corner, and under 2 mW in shift. The split by
+part at every corner is given by ``make power-corners``.
+
+Static IR drop is shared between the levels of the chip, because their
+drops add. The following table gives the block's share, measured from its
+TopMetal2 pins at the slow corner in func, and what remains for the chip's
+grid up to these pins within the 2.5% budget.
 
 .. table:: Static IR drop, slow corner
 
-   ==================================  ==================
-   Figure                              Value
-   ==================================  ==================
-   VDD drop of the block               0.78 mV (0.0722%)
-   VSS drop of the block (worst rail)  0.822 mV (0.0761%)
-   Budget, 2.5% of 1.08 V              27.00 mV
-   Left to the chip's grid             26.18 mV (2.42%)
-   ==================================  ==================
+   ==================================  ==================  ==================
+   Figure                              ``leine_acq``       ``leine_acq8``
+   ==================================  ==================  ==================
+   VDD drop of the block               0.767 mV (0.0710%)  0.752 mV (0.0696%)
+   VSS drop of the block               0.820 mV (0.0759%)  1.030 mV (0.0954%)
+   Budget, 2.5% of 1.08 V              27.00 mV            27.00 mV
+   Left to the chip's grid             26.18 mV (2.424%)   25.97 mV (2.405%)
+   ==================================  ==================  ==================
 
 Only the slow corner in func was analysed for IR drop. The fast corner in
 func draws more current, as the power table shows.
@@ -206,17 +218,17 @@ The block is full scan, with 16 chains. The scan ports are listed below.
    ==============  ===  =====  ============================================================
 
 The chains are given in the following table, with the register count of
-the release layout.
+each level's release layout.
 
 .. table:: Scan chains
 
-   =============  ==========  ===========  ==============================
-   Chains         Clock       Length       Contents
-   =============  ==========  ===========  ==============================
-   0 to 13        clk         729 each     Core flip-flops by location
-   14             clk         723          Core flip-flops by location
-   15             reg_clk     82           Register-domain flip-flops
-   =============  ==========  ===========  ==============================
+   =============  ==========  ==================  ==================  ==============================
+   Chains         Clock       Length, leine_acq   Length, leine_acq8  Contents
+   =============  ==========  ==================  ==================  ==============================
+   0 to 13        clk         729 each            861 each            Core flip-flops by location
+   14             clk         723                 857                 Core flip-flops by location
+   15             reg_clk     82                  82                  Register-domain flip-flops
+   =============  ==========  ==================  ==================  ==============================
 
 No chain crosses between the clocks, so the two shift clocks need no phase
 relation, and no chain ends on the first stage of a synchronizer. Both
@@ -237,10 +249,14 @@ every chain. No ATPG was run, so no test coverage figure exists.
 6. Hand-off views
 =================
 
-``make views`` builds the hand-off views from the routed design into
-build/flow/views/, where manifest.txt lists each file with its size, its
-SHA-256 sum and the commit that it comes from. They are listed in the
-following table.
+``make views LEVEL=name`` builds the hand-off views of a level from its
+routed design into build/name/flow/views/, where manifest.txt gives the
+level, the cell name, and each file with its size, its SHA-256 sum and the
+commit that it comes from. The files are named after the level (for
+example leine_acq8.lef and leine_acq8_func_slow_1p08V_125C.lib), and every
+one of them holds the cell ``leine_acq``, so the chip instantiates that
+name whichever level it takes. The views are listed in the following
+table.
 
 .. table:: Hand-off views
 
@@ -289,10 +305,34 @@ The chip must take the following into account when it uses the views:
   corner, so they serve flat timing of the netlist and not the model.
 
 
-7. Pins
-=======
+7. Outline and pins
+===================
+
+The outlines of the two levels are given below. Both are rectangles of
+1.6 to 1 with the origin at the lower left corner, and the pins stand on
+the same edges in the same order.
+
+.. table:: Outlines
+
+   ==========================  ========================  ========================
+   Figure                      ``leine_acq``             ``leine_acq8``
+   ==========================  ========================  ========================
+   Die                         2825.28 x 1765.79 um      2958.24 x 1848.95 um
+   Die area                    4.989 mm2                 5.470 mm2
+   Lanes                       6                         8
+   Bank arrangement            BANK3 and BANK7 east      rows of four
+   ``clk`` pin                 gap of BANK5 and BANK6    gap of BANK5 and BANK6
+   ==========================  ========================  ========================
+
+7.1 Pins of leine_acq
+---------------------
 
 .. include:: pin_table.rst
+
+7.2 Pins of leine_acq8
+----------------------
+
+.. include:: pin_table_leine_acq8.rst
 
 
 8. Not run
@@ -306,3 +346,5 @@ The following was not run on the release layout:
 - A shift simulation for power, so the shift power is an estimate.
 - The typical models against the netlist, a read-back of the GDS, and the
   abstract in a chip-level router.
+- The kit's extra DRC rules on the 1.1 layout of ``leine_acq``. They ran on
+  its 1.0 layout and on the release layout of ``leine_acq8``.

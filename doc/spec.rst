@@ -724,3 +724,25 @@ banks, and the registered crossbar gives such a wire a full cycle.
 The floorplan check holds each lane's registers, on average, within its
 bank's span and on its bank's side of the core, and each bank's selects
 within 160 um of its pin edge.
+
+16.3 Measured figures
+---------------------
+
+The measured figures of the derivative's release layout are given below,
+from its whole sign-off run, which runs/leine_acq8_closure.rst records.
+
+.. table:: leine_acq8 measured
+
+   ==================================  ==========================
+   Figure                              Value
+   ==================================  ==========================
+   Cycles per candidate (workload)     21,039
+   Candidates in a 26.67 ms slot       158
+   Synthesized cells                   107,495
+   Placed cells                        126,323
+   Setup, slow corner, func            +0.218 ns
+   Hold, fast corner                   +0.077 ns
+   Clock insertion, latest sink        2.381 ns
+   Clock skew over every sink          0.373 ns
+   Power, func, slow corner            191.3 mW
+   ==================================  ==========================
