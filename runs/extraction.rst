@@ -95,5 +95,27 @@ buffers, and the flow then read fast hold at +0.064 ns. It was not judged
 by sign-off, and it would leave nothing against the 5 ps by which the flow
 can read hold above sign-off.
 
-Not run on these layouts: the whole sign-off run, equivalence of the
-routed netlist, DRC, LVS, the views' port check, and the eight-lane level.
+Not run on these layouts at the time: the whole sign-off run, equivalence
+of the routed netlist, DRC, LVS, the views' port check, and the eight-lane
+level. Section 4 gives the whole run that followed.
+
+
+4. Whole run of the 1.1 layout
+==============================
+
+The layout of ``364f742`` is the six-lane level's 1.1 layout: later
+commits (tapered trunk nets routed again in the ECO, a tighter tree for
+the derivative alone) left its DEF unchanged. A whole sign-off run with
+``--record`` on it, at commit ``f575802`` (run 36), passed every check
+and renewed the rows of leine_acq in runs/signoff.csv::
+
+   SIGNOFF PASS leine_acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It read setup +0.203 ns, hold +0.064 ns, 143.0 mW, IR drop 0.076%,
+103,311 placed cells and mutants 27 of 30 and 18 of 20. The project's own
+checks passed on it: the aged timing check (+0.203 and +0.064 ns), the
+timing record, the power by corner (142.6 mW against 143.0 mW), the trunk
+report (373 of 373), the clock report (2.526 ns of insertion and 0.384 ns
+of skew on sign-off's extraction), the route and floorplan checks, and
+the hand-off views with their check (1,720 rows, 0 misses). The kit's
+extra DRC rules were not run on this layout.

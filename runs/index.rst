@@ -48,6 +48,8 @@ figure. The record of each run is named in the last column.
    32   02997db     8      ECO        +0.270    0          +0.070    0          0     -           leine_acq8_closure.rst
    33   6dbd56a     8      ECO        +0.218    0          +0.077    0          0     3.472       leine_acq8_closure.rst
    34   6dbd56a     8      sign-off   +0.218    0          +0.077    -          0     3.477       leine_acq8_closure.rst
+   35   6dbd56a     8      extra DRC  -         -          -         -          0     -           leine_acq8_closure.rst
+   36   f575802     6      sign-off   +0.203    0          +0.064    -          0     3.151       extraction.rst
    ===  ==========  =====  =========  ========  =========  ========  =========  ====  ==========  ======================
 
 Area is the placed design area (standard cells and macros), from the layout
@@ -77,4 +79,6 @@ unguided placement, routed with four threads, whose global route stopped
 the stage before detailed routing. Runs 26 to 28 were trial placements,
 not committed, which that record describes. Overflow for placement rows
 is the count of gcell edges still short of tracks at the end of the
-placement stage's trial global route.
+placement stage's trial global route. Run 36 is the whole sign-off run of the
+six-lane level's 1.1 layout, whose ECO is that of runs 22 and 23, with
+--record.

@@ -275,3 +275,24 @@ the bench failed::
 An extra bench does not count at a release, where the design's own bench
 alone gives 27 of 30.
 
+
+8. The kit's extra DRC rules
+============================
+
+The command leaves the kit's extra rules out of a release run above
+10,000 cells, so they were run once on the release layout, with
+``-D decks=extra --only drc`` and an ``--out`` of their own, on the GDS
+whose SHA-256 begins ``3044219a``. The GDS of the release build
+(runs/release_1.1.rst) differs from it only in the dates that the stream
+format stores, and KLayout's strmcmp found the two layouts equal. The run
+took 92 minutes with three threads, and ended::
+
+   PASS  drc          3 of 3 items passed
+   deck ran 862 KLayout rules
+   note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist,
+         RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   note: density was not checked
+
+Every report database was empty, so no marker needed a fix. As in the
+routine runs, the SRAMs were not checked inside and the density rules were
+not run.

@@ -55,7 +55,7 @@ others name their script, run on the same layout.
 | Die area goal | 5.40 to 5.55 mm2 | 5.470 mm2 | sign-off goals |
 | Starting utilization | 62% | 62.1% | `make check` |
 | Router DRC, KLayout DRC, LVS, antennas | clean | clean | sign-off |
-| KLayout DRC with the kit's extra rules | clean | run on this layout, result in the record | `runs/leine_acq8_closure.rst` |
+| KLayout DRC with the kit's extra rules | clean | clean, 862 rules, 0 markers | `runs/leine_acq8_closure.rst` |
 | Coverage, lines and branches | >= 90% | 99.64% and 99.48% | sign-off coverage |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | Synthesized cells | about 105,000 (ceiling 210,000) | 107,495 (103,626 counted) | sign-off size |
@@ -125,7 +125,9 @@ against `signoff/pending`, the trunk and clock reports, the equivalence
 check of the routed netlist against the RTL, and the hand-off views with
 the check of their timing models. It ends with the check that the
 six-lane netlist keeps release 1.0's SHA-256, and its last line is
-`N passed, N failed`.
+`N passed, N failed`. On a clean clone of release 1.1 with an empty home
+folder and eight threads it gave `28 passed, 0 failed` in 32 minutes
+(`runs/release_1.1.rst`).
 
 Every target below takes `LEVEL`:
 
