@@ -26,8 +26,11 @@ Whole `signoff` runs with `--record` on the release layouts gave
 `SIGNOFF PASS leine_acq8: 29 passed` (layout of commit `6dbd56a`) and
 `SIGNOFF PASS leine_acq: 29 passed` (layout of commit `f575802`,
 the same as `6dbd56a`'s), and the project's own checks passed on both.
-The clean-clone runs of the release commit are recorded in
-`runs/release_1.1.rst`. `signoff/pending` is empty.
+Release 1.1 is commit `cdbd16e`. From a clean clone of it, `make signoff`
+gave `SIGNOFF PASS` with every project check passing at both levels, and
+`signoff run signoff/leine_acq8.toml --release` gave
+`SIGNOFF PASS leine_acq8: 30 passed` (`runs/release_1.1.rst`). Later
+commits hold only its records and documents. `signoff/pending` is empty.
 
 ## Targets and results of leine_acq8
 
