@@ -346,5 +346,3 @@ The following was not run on the release layout:
 - A shift simulation for power, so the shift power is an estimate.
 - The typical models against the netlist, a read-back of the GDS, and the
   abstract in a chip-level router.
-- The kit's extra DRC rules on the 1.1 layout of ``leine_acq``. They ran on
-  its 1.0 layout and on the release layout of ``leine_acq8``.

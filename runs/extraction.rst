@@ -117,5 +117,14 @@ checks passed on it: the aged timing check (+0.203 and +0.064 ns), the
 timing record, the power by corner (142.6 mW against 143.0 mW), the trunk
 report (373 of 373), the clock report (2.526 ns of insertion and 0.384 ns
 of skew on sign-off's extraction), the route and floorplan checks, and
-the hand-off views with their check (1,720 rows, 0 misses). The kit's
-extra DRC rules were not run on this layout.
+the hand-off views with their check (1,720 rows, 0 misses).
+
+The kit's extra DRC rules were run on this layout with ``-D decks=extra
+--only drc`` and an ``--out`` of their own, on the GDS whose layout
+KLayout's strmcmp found equal to that of the release build. The run took
+63 minutes with three threads, ran 862 KLayout rules and left no marker::
+
+   PASS  drc          3 of 3 items passed
+   note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist,
+         RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+   note: density was not checked

@@ -50,6 +50,7 @@ figure. The record of each run is named in the last column.
    34   6dbd56a     8      sign-off   +0.218    0          +0.077    -          0     3.477       leine_acq8_closure.rst
    35   6dbd56a     8      extra DRC  -         -          -         -          0     -           leine_acq8_closure.rst
    36   f575802     6      sign-off   +0.203    0          +0.064    -          0     3.151       extraction.rst
+   37   f575802     6      extra DRC  -         -          -         -          0     -           extraction.rst
    ===  ==========  =====  =========  ========  =========  ========  =========  ====  ==========  ======================
 
 Area is the placed design area (standard cells and macros), from the layout

@@ -93,7 +93,7 @@ run on the same layout.
 | Die area goal | 4.93 to 5.00 mm2 | 4.989 mm2 | sign-off goals |
 | Starting utilization | 62% | 62.0% | `make check` |
 | Router DRC, KLayout DRC, LVS, antennas | clean | clean | sign-off |
-| KLayout DRC with the kit's extra rules | clean | clean on the 1.0 layout, not run on 1.1 | `runs/closure.rst` |
+| KLayout DRC with the kit's extra rules | clean | clean, 862 rules, 0 markers | `runs/extraction.rst` |
 | Coverage, lines and branches | >= 90% | 99.55% and 99.30% | sign-off coverage |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
 | Placed instances | about 105,000 | 103,311 | sign-off placement |
@@ -178,9 +178,9 @@ netlist, the scan shift and reset-value simulations, the aged timing
 check, the timing record, the power by corner, and the hand-off views with
 the check of their timing models. The kit's extra DRC rules were run on
 the derivative's release layout with `-D decks=extra --only drc`
-(`runs/leine_acq8_closure.rst`). On `leine_acq` they were run on the 1.0
-layout only, not on its 1.1 layout, whose routing differs from 1.0's in
-the ECO's nets.
+and on the six-lane level's 1.1 layout in the same way
+(`runs/leine_acq8_closure.rst`, `runs/extraction.rst`). Neither found a
+marker.
 
 Not run: ATPG (the scan check is a shift test), IR drop at other corners
 than slow and in shift, a shift simulation for power (the shift power is
