@@ -65,6 +65,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Each revision bit keeps a tie cell of its own, which no constant passes,
+# so that a metal fix can flip one bit without touching the read mux.
+set_keep_hierarchy -in_place revision_bit
+set_tie_cells -per_port
+
 # The lane count comes from the same define as in simulation and sign-off.
 read_rtl -top leine_acq -define $lane_define {*}$rtl_files
 # The constraints source the sign-off helper for port budgets.
@@ -85,7 +90,7 @@ synthesize -stages $out_dir/stages
 # Results
 # ----------------------------------------------------------------------
 
-write_netlist $out_dir/leine_acq.v
+write_netlist -flat -paths $out_dir/leine_acq.v
 write_hints $out_dir/hints
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
