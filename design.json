@@ -9,6 +9,7 @@
     "rtl/sincos_table.v",
     "rtl/reg_port.v",
     "rtl/reg_bridge.v",
+    "rtl/revision_bit.v",
     "rtl/cfg_regs.v",
     "rtl/loader.v",
     "rtl/sample_buffer.v",

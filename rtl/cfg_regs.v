@@ -64,6 +64,7 @@ module cfg_regs #(
   localparam [8:0]  BUILT_FULL       = (9'd1 << LANES) - 9'd1;
   localparam [7:0]  BUILT_MASK       = BUILT_FULL[7:0];
   localparam [3:0]  LANES_BUILT      = LANES[3:0];
+  localparam [7:0]  REVISION         = 8'h00;
   localparam [2:0]  TSTEP_RESET      = 3'd1;
   localparam [3:0]  SCALE_RESET      = 4'd8;
   localparam [30:0] THRESHOLD_RESET  = 31'h7FFF_FFFF;
@@ -282,6 +283,24 @@ module cfg_regs #(
   end
 
   // ----------------------------------------------------------------------
+  // Metal revision
+  // ----------------------------------------------------------------------
+  // Synthesis keeps each bit behind a driver of its own, so that a metal
+  // fix can move one bit from its tie-low to its tie-high.
+  wire [7:0] revision;
+  genvar     revision_index;
+
+  generate
+    for (revision_index = 0; revision_index < 8; revision_index = revision_index + 1) begin : g_revision
+      revision_bit #(
+        .VALUE (REVISION[revision_index])
+      ) u_bit (
+        .value (revision[revision_index])
+      );
+    end
+  endgenerate
+
+  // ----------------------------------------------------------------------
   // Read data
   // ----------------------------------------------------------------------
   always @(*) begin
@@ -290,7 +309,7 @@ module cfg_regs #(
       acc_rdata[15:0] = template_access;
     end else begin
       case (acc_addr)
-        ADDR_ID:         acc_rdata = {16'h4C41, 12'h000, LANES_BUILT};
+        ADDR_ID:         acc_rdata = {16'h4C41, revision, 4'h0, LANES_BUILT};
         ADDR_CTRL:       acc_rdata[1:0] = {update_pending, enable};
         ADDR_STATUS:     acc_rdata[14:0] = {records_waiting, 1'b0, queued, 2'b00, sticky, idle};
         ADDR_LANE_EN:    acc_rdata[7:0] = lane_en_shadow;
