@@ -130,7 +130,7 @@ $(eval $(call stamp,floorplan,$(NETLIST) $(SDC_FILES) flow/floorplan.tcl $(LAYOU
 $(eval $(call stamp,macros,$(FLOW_OUT)/floorplan.odb flow/macros.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,pins,$(FLOW_OUT)/macros.odb flow/pins.tcl $(VIEW_DIR)/trunk_rule.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,pdn,$(FLOW_OUT)/pins.odb flow/pdn.tcl $(LAYOUT_COMMON)))
-$(eval $(call stamp,place,$(FLOW_OUT)/pdn.odb $(SDC_FILES) flow/place.tcl $(LAYOUT_COMMON)))
+$(eval $(call stamp,place,$(FLOW_OUT)/pdn.odb $(SDC_FILES) flow/place.tcl flow/spares.tcl $(LAYOUT_COMMON)))
 $(eval $(call stamp,picture,$(FLOW_OUT)/place.def flow/picture.tcl))
 
 $(FLOW_OUT)/%.odb: $(STAMP_DIR)/%.md5

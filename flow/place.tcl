@@ -117,6 +117,26 @@ foreach inst $seeded {
 }
 
 # ----------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------
+
+# Islands are held through the timing-driven placement and then
+# legalized with the design. Their flip-flops join the chains below.
+source flow/spares.tcl
+set spare_held {}
+set island_index 0
+foreach center [spare_grid_centers] {
+  spare_island [format g%03d $island_index] $center $spare_grid_flops 1 clk
+  lappend spare_held {*}$spare_cells
+  incr island_index
+}
+foreach {unit clock patterns} $spare_units {
+  spare_island $unit [spare_unit_center $patterns] $spare_unit_flops $spare_unit_copies $clock
+  lappend spare_held {*}$spare_cells
+}
+puts "spare islands: [expr {$island_index + [llength $spare_units] / 3}], [llength $spare_held] cells with their ties"
+
+# ----------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------
 
@@ -466,6 +486,10 @@ puts "clock gates moved to scan_en: $gates"
 # back only now, so that the chains and clock gates above see the port nets.
 buffer_ports
 global_placement -timing_driven -incremental -density $place_density
+foreach inst $spare_held {
+  $inst setPlacementStatus PLACED
+}
+revision_ties
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------

@@ -137,3 +137,40 @@ set chain_band          20.0
 set tie_group_size      8
 set tie_band            20.0
 set setup_margin        0.0
+
+# Spare islands on a grid, moved off the macros, and more where a free
+# point is still farther than the target from every island. The target
+# leaves 10 um below the specification's 150 um for legalization.
+set spare_pitch         200.0
+set spare_target        140.0
+set spare_raster        15.0
+set spare_row_width     40.0
+set spare_flop          sg13g2_sdfrbpq_1
+set spare_diode         sg13g2_antennanp
+set spare_gates {
+  nand2   sg13g2_nand2_1
+  nor2    sg13g2_nor2_1
+  and2    sg13g2_and2_1
+  or2     sg13g2_or2_1
+  xor2    sg13g2_xor2_1
+  xnor2   sg13g2_xnor2_1
+  aoi21   sg13g2_a21oi_1
+  oai21   sg13g2_o21ai_1
+  mux2    sg13g2_mux2_1
+  inv1    sg13g2_inv_1
+  inv4    sg13g2_inv_4
+  buf1    sg13g2_buf_1
+  buf4    sg13g2_buf_4
+}
+set spare_diodes        1
+set spare_grid_flops    2
+set spare_unit_flops    4
+set spare_unit_copies   2
+
+# Islands beside the units that a metal fix is most likely to change,
+# found by their registers. Each island's flip-flops take the unit's clock.
+set spare_units {
+  cfg     clk       {u_cfg.*}
+  record  clk       {u_peak.d_data* u_peak.queue_* u_peak.records_waiting*}
+  reg     reg_clk   {u_reg_port.*}
+}
