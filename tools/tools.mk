@@ -105,6 +105,27 @@ define run_equivalence_scan
 	grep -h "Verdict" $(1)/equivalence.log
 endef
 
+# Two netlists of one level with the same register names, paired one to
+# one. The macros are boxes, compared at their pins.
+# $(1) work folder, $(2) released netlist, $(3) netlist
+define run_equivalence_released
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/released.v
+	cp $(3) $(1)/in/netlist.v
+	{ echo "input_paths: ['in/released.v', 'in/netlist.v']"; \
+	  echo "verilog_design1_top: leine_acq"; \
+	  echo "verilog_design2_top: leine_acq"; \
+	  echo "liberty_files: [$(foreach lib,$(VIEW_SLOW_LIBS),'$(realpath $(lib))',)]" | sed 's/,]/]/'; \
+	  echo "registers: paired"; \
+	  echo "mode: strict"; \
+	  echo "clock: ['clk', 'reg_clk']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 900"; } > $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1 \
+	  || { tail -5 equivalence.log; exit 1; }
+	grep -h "Verdict" $(1)/equivalence.log
+endef
+
 # ----------------------------------------------------------------------
 # Netlist simulation
 # ----------------------------------------------------------------------
