@@ -111,10 +111,15 @@ $(NETLIST): $(STAMP_DIR)/synth.md5
 equiv: $(NETLIST)
 	$(call run_equivalence,$(EQUIV_DIR)/synth,$(NETLIST),$(SYNTH_DIR)/hints)
 
-# The six-lane netlist against that of release 1.0, by its SHA-256
+# The netlist against that of release 1.2, by its SHA-256
 netlist-check: $(NETLIST)
-	test "$(LEVEL)" = leine_acq || { echo "netlist-check: release 1.0 has only leine_acq"; exit 1; }
-	cd $(SYNTH_DIR) && sha256sum -c $(CURDIR)/runs/leine_acq_1.0_netlist.sha256
+	cd $(SYNTH_DIR) && sha256sum --strict -c $(CURDIR)/runs/$(LEVEL)_1.2_netlist.sha256
+
+# The netlist against a released one, register by register
+.PHONY: netlist-proof
+netlist-proof: $(NETLIST)
+	test -n "$(RELEASED_NETLIST)" || { echo "netlist-proof: give RELEASED_NETLIST=path"; exit 1; }
+	$(call run_equivalence_released,$(EQUIV_DIR)/released,$(RELEASED_NETLIST),$(NETLIST))
 
 # The routed netlist, with its scan chains, against the RTL
 equiv-final: $(FLOW_OUT)/leine_acq.gds
