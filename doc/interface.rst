@@ -292,7 +292,7 @@ The reset column gives the value after the reset named in the last column.
    ============  ==========  ======  ===================  ========  =========================================================
    Address       Name        Access  Reset value          Reset     Fields
    ============  ==========  ======  ===================  ========  =========================================================
-   0x00          ID          RO      0x4C41_0000 + LANES  none      [31:16] 0x4C41, [3:0] LANES built
+   0x00          ID          RO      0x4C41_0000 + LANES  none      [31:16] 0x4C41, [15:8] REVISION, [3:0] LANES built
    0x01          CTRL        RW      0                    register  [0] ENABLE, [1] UPDATE
    0x02          STATUS      RO/W1C  see next table       see next  Status and sticky flags
    0x03          LANE_EN     RW      2^LANES - 1          register  [7:0] bit i enables built lane i
@@ -309,7 +309,13 @@ The reset column gives the value after the reset named in the last column.
    0x40 to 0x67  TEMPLATE    RW      0                    register  [7:0] reference I, [15:8] reference Q, signed
    ============  ==========  ======  ===================  ========  =========================================================
 
-ID reads 0x4C41_0008 with eight lanes built. TEMPLATE entry k, for k from 0
+ID reads 0x4C41_0008 with eight lanes built. REVISION is the metal
+revision of the layout. It is 0 in every full-mask release and is raised
+by one with each metal-only fix, which changes no other field, so software
+can tell the fixes apart. Its value is a constant of the layout and no
+reset changes it. Bits [7:4] read 0.
+
+TEMPLATE entry k, for k from 0
 to 39, is at address 0x40 + k. The reset value of THRESHOLD is above the
 largest metric (0x7FFE_0002, section 8.4), so no record is sent until
 THRESHOLD is written.

@@ -606,6 +606,18 @@ case D1). Synthesis and the equivalence checks take the same define. The
 six-lane netlist synthesized after the change is equal, byte for byte, to
 that of release 1.0 (runs/leine_acq8_closure.rst, section 1).
 
+A second change was made for release 1.2. ID bits [15:8] read the metal
+revision REVISION, 0 in this release, so the ID value is unchanged. The
+receiver ASIC is fixed after tape-out by metal and via masks only, and
+software must be able to tell which fix it reads. Each bit comes from an
+instance of ``revision_bit``, a constant with no kit cell in it, and
+synthesis keeps each instance in place, so that no constant passes into
+the read mux and each bit keeps a tie-low cell of its own. The layout
+places a tie-high beside each of them, unconnected, so that a metal fix
+moves the bit's net from one to the other (section 17). The 1.2 netlists
+differ from the released ones in their cells, and each was proved equal
+to its released netlist with REVISION at 0 (runs/netlist_1.2.rst).
+
 
 15. Sign-off
 ============
