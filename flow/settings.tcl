@@ -140,7 +140,8 @@ set setup_margin        0.0
 
 # Spare islands on a grid, moved off the macros, and more where a free
 # point is still farther than the target from every island. The target
-# leaves 10 um below the specification's 150 um for legalization.
+# leaves 10 um below the specification's 150 um for legalization and the
+# raster.
 set spare_pitch         200.0
 set spare_target        140.0
 set spare_raster        15.0

@@ -347,6 +347,11 @@ proc spare_rows {cells center} {
   }
 }
 
+proc spare_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # ----------------------------------------------------------------------
 # Revision ties
 # ----------------------------------------------------------------------
@@ -358,6 +363,9 @@ proc revision_ties {} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
   set pairs 0
+  set cells {}
+  set xs 0.0
+  set ys 0.0
   foreach inst [$block getInsts] {
     if {![regexp {^u_cfg\.g_revision\\?\[(\d)\\?\]\.u_bit\.[^.]+$} [$inst getName] -> bit]} {
       continue
@@ -365,10 +373,10 @@ proc revision_ties {} {
     set master [[$inst getMaster] getName]
     set opposite [dict get {sg13g2_tielo sg13g2_tiehi sg13g2_tiehi sg13g2_tielo} $master]
     set pair [odb::dbInst_create $block [$db findMaster $opposite] [regsub {\.[^.]+$} [$inst getName] .opposite]]
-    set box [$inst getBBox]
-    $pair setOrient [$inst getOrient]
-    $pair setLocation [$box xMax] [$box yMin]
-    $pair setPlacementStatus PLACED
+    lappend cells $inst $pair
+    lassign [spare_center $inst] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
     $inst setDoNotTouch 1
     $pair setDoNotTouch 1
     foreach iterm [$inst getITerms] {
@@ -381,5 +389,15 @@ proc revision_ties {} {
   if {$pairs != 8} {
     error "found $pairs revision ties, not 8"
   }
+
+  # Legalization once moved a loose pair 18 um apart, and held pairs
+  # overlapped each other, so the pairs are set side by side in one row
+  # at the centre of the ties and held there.
+  set center [spare_free_point [expr {round($xs / $pairs)}] [expr {round($ys / $pairs)}] \
+    [expr {100 * [$block getDbUnitsPerMicron]}]]
+  if {$center eq ""} {
+    error "no room for the revision ties near the read mux"
+  }
+  spare_rows $cells $center
   puts "revision ties: $pairs pairs"
 }
