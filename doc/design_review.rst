@@ -220,6 +220,60 @@ bank read slack, the lane, crossbar and bank address paths, clock
 insertion and skew on the wider die, clock slew, IR drop, and the trial
 placement on rows.
 
+4. Round 4, metal-fix readiness
+===============================
+
+The spare cells, the metal revision and the metal-only ECO stage of
+release 1.2 were reviewed in one round against the statement of work, the
+released design and the sign-off command's notes on ECOs. The findings
+are listed in the table below.
+
+.. table:: Round 4
+
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | Case | Failing case                             | Severity | Fix, or reason for none                  | Covered by               |
+   +======+==========================================+==========+==========================================+==========================+
+   | E1   | After every reset the testbench reads ID | high     | REVISION is 0 in the base, so the ID and | Base: sign-off bench and |
+   |      | and fails unless ID[15:4] is 0, so a     |          | the testbench are unchanged. A patch     | gatesim runs of both     |
+   |      | patch that sets revision 1 fails bench   |          | that sets a revision carries its         | levels at revision 0     |
+   |      | and gatesim.                             |          | testbench change in eco/, applied to a   | (runs/release_1.2.rst).  |
+   |      |                                          |          | copy. The committed testbench is never   | Trial: bench and gatesim |
+   |      |                                          |          | edited.                                  | on the patched copy at   |
+   |      |                                          |          |                                          | revision 1               |
+   |      |                                          |          |                                          | (runs/eco_trial.rst)     |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | E2   | With every island cell dont_touch, the   | medium   | Spare flip-flops are left free. Only     | make finish of both      |
+   |      | spare flip-flops stop the tree builder   |          | spare gates, ties and tie nets are       | levels; the spare report |
+   |      | (ODB-0370), and neither level reaches    |          | dont_touch.                              | lists each spare         |
+   |      | routing.                                 |          |                                          | flip-flop's ties, clock  |
+   |      |                                          |          |                                          | tree and chain           |
+   |      |                                          |          |                                          | (runs/spare_report*.txt) |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | E3   | An ECO that changes rtl/ leaves no way   | high     | From release 1.2 on, rtl/, tb/ and flow/ | make def-check in CI and |
+   |      | to rebuild the base: make would build    |          | keep the base's state. make rebuilds the | in make signoff; a clean |
+   |      | the new function, the netlist check      |          | base and compares each routed DEF with   | clone rebuilding both    |
+   |      | would fail, and make signoff would sign  |          | the release record by SHA-256. A change  | base DEFs to their       |
+   |      | off new full-mask layouts.               |          | is a patch folder in eco/.               | recorded hashes          |
+   |      |                                          |          |                                          | (runs/release_1.2.rst)   |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | E4   | The routing stage cures antennas with    | medium   | The ECO stage cures antennas by routing  | The trial's frozen       |
+   |      | diodes and fill, which are base-layer    |          | alone and stops on any instance added,   | figures and antenna      |
+   |      | changes, so frozen with base_layers      |          | removed or moved. Each island holds      | check                    |
+   |      | fails on cells added.                    |          | unconnected antenna diodes.              | (runs/eco_trial.rst)     |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | E5   | Synthesis removes logic that reaches no  | medium   | The trial rebuilds one live cfg_regs     | The trial's equiv and    |
+   |      | output, and spares that nothing reads    |          | register bit and its next-state gates on | rtl checks; a copy of    |
+   |      | pass equiv and rtl whatever their        |          | a spare flip-flop and at least three     | the patch with two spare |
+   |      | wiring, so a trial of no consequence     |          | spare gates, and disconnects the         | inputs swapped fails     |
+   |      | tests nothing.                           |          | original cells.                          | equiv                    |
+   |      |                                          |          |                                          | (runs/eco_trial.rst)     |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+
+The round found sound the spare count, utilization on the fixed outlines,
+clock insertion and skew with a few hundred more ungated sinks, IR drop
+and power, the ID at revision 0, scan chains with spare flip-flops, the
+keys of frozen for a metal-only change, and a proof of the 1.2 netlist
+against the released one.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added here as a new round.

@@ -335,7 +335,46 @@ the same edges in the same order.
 .. include:: pin_table_leine_acq8.rst
 
 
-8. Not run
+8. Metal fixes
+==============
+
+Both levels carry spare cells and a metal-programmable revision from
+release 1.2 on (specification, section 17). A fix after tape-out changes
+metal and via masks only, and is made by the metal-only ECO stage on the
+base of the level that the chip carries. ID bits [15:8] give the metal
+revision, 0 in every full-mask release, so software can tell which fix it
+reads.
+
+The spares of each level are listed in its spare report. About 2% of the
+placed instances are spares and their ties. Every row point lies within
+150 um of an island, and larger islands stand beside ``cfg_regs``, the
+record push and ``reg_port``, where a fix of the register file or the
+record path is most likely.
+
+A metal-only fix keeps some views and may change others, as the next table
+gives. A chip that takes a fixed level takes the new views that the table
+marks, and its own metal fill must be redone over the block.
+
+.. table:: Views after a metal-only fix
+
+   ==================  ============  =============================================
+   View                After a fix   Reason
+   ==================  ============  =============================================
+   Outline, pins       unchanged     held by sign-off's frozen check
+   LEF                 unchanged     outline, pins and obstructions stay
+   GDS                 new           metal and vias change, base layers stay
+   Netlist             new           spares take part in the function
+   SPEF                new           rerouted nets and spare pins
+   Liberty             new           arcs through rerouted nets may move
+   SDC                 unchanged     unless the fix adds a timing exception
+   ==================  ============  =============================================
+
+The release 1.2 trial of the stage, which flips one revision bit and
+rebuilds one configuration register bit on spares of ``leine_acq8``, is
+recorded in runs/eco_trial.rst. It was never released.
+
+
+9. Not run
 ==========
 
 The following was not run on the release layout:

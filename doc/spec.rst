@@ -758,3 +758,116 @@ from its whole sign-off run, which runs/leine_acq8_closure.rst records.
    Clock skew over every sink          0.373 ns
    Power, func, slow corner            191.3 mW
    ==================================  ==========================
+
+
+17. Metal-fix readiness
+=======================
+
+The receiver ASIC that carries the block is fixed after tape-out by
+changing metal and via masks only. From release 1.2 on, both levels carry
+spare cells and a metal-programmable revision in their base layers, and a
+fix is made by the metal-only ECO stage on the base's routed database.
+Function, ports, outlines, clocks, budgets and limits are those of release
+1.1.
+
+17.1 Spare islands
+------------------
+
+Spare cells stand in islands on a grid of 200 um pitch over the core. A
+grid point that falls on a macro or its halo moves to the nearest point of
+the rows within half a pitch, and is dropped where there is none. Islands
+are then added at the row point farthest from any island until none is
+farther than 140 um. The 10 um left below the limit of 150 um covers
+legalization and the 15 um raster of the search. Three more islands stand
+at the centre of the registers of ``cfg_regs``, of the peak detector's
+record push (``d_data``, the record queue and ``records_waiting``) and of
+``reg_port``. The islands are made after the first global placement, held
+through the timing-driven placement and then legalized with the design.
+
+The mix of an island is given in the next table. All cells are cells that
+synthesis already uses, but for the antenna diode.
+
+.. table:: Island mix
+
+   ===========================  =====  =====  ===============================
+   Cell                         Grid   Named  Connection
+   ===========================  =====  =====  ===============================
+   sg13g2_sdfrbpq_1             2      4      clock tree and scan chain
+   nand2, nor2, and2, or2       1      2      inputs on island ties
+   xor2, xnor2, a21oi, o21ai    1      2      inputs on island ties
+   mux2_1, inv_1, inv_4         1      2      inputs on island ties
+   buf_1, buf_4                 1      2      inputs on island ties
+   sg13g2_antennanp             1      2      unconnected
+   tie cells                    4      8      at most 8 loads each
+   ===========================  =====  =====  ===============================
+
+Spare gates have every input on a tie cell of their island and their
+output unloaded. Gates, ties and tie nets are ``dont_touch``, so that
+repair never removes or resizes them. Spare flip-flops are left free,
+since the tree builder stops on a ``dont_touch`` sink. Their D pin is on a
+tie-low and RESET_B on a tie-high of the island. CLK is on ``clk``, or on
+``reg_clk`` in the ``reg_port`` island, so a spare flip-flop is a sink of
+its clock's tree and a link of the scan chains, those of ``reg_clk`` in
+chain 15. A used spare flip-flop is then already balanced and tested.
+Repair may resize a spare flip-flop to sg13g2_sdfrbpq_2.
+
+The spare report (runs/spare_report.txt and
+runs/spare_report_leine_acq8.txt, written by ``make spare-table``) counts
+the spares by cell, measures the largest distance from a row point to an
+island, counts the spares within 100 um of each named unit, and gives each
+spare flip-flop's ties, clock root and chain. ``make spare-report`` fails
+where any of these is off, and CI runs it on both levels.
+
+17.2 Revision field
+-------------------
+
+ID bits [15:8] read REVISION (section 14.1). Synthesis gives each bit a
+tie-low cell of its own, which drives the ID read mux. The layout places a
+tie-high, ``u_cfg.g_revision[N].u_bit.opposite``, beside each, with its
+output unconnected. The eight pairs stand side by side in one row at the
+centre of their ties, and are held there and kept from repair. A fix that
+raises REVISION moves each changed bit's net from its tie-low to its
+tie-high in metal and vias.
+
+17.3 Base database and ECO stage
+--------------------------------
+
+From release 1.2 on, rtl/, tb/ and flow/ keep the state of the base. The
+base database is rebuilt by make in any checkout, and ``make def-check``
+compares each level's routed DEF with the release record by SHA-256
+(runs/leine_acq_1.2_def.sha256 and runs/leine_acq8_1.2_def.sha256). A
+functional change, RTL and testbench alike, is a patch folder in eco/
+that make applies to a copy (eco/README.rst).
+
+The metal-only ECO stage (flow/eco_metal.tcl) runs on the base's final
+database. It maps the patch onto named spares, destroys the wires of the
+touched nets, routes them again by incremental global and detailed
+routing, cures antennas by routing alone, and writes DEF, GDS and netlist
+into a build folder of its own. It stops on any instance added, removed,
+moved or resized. The base carries no metal fill, which is left to the
+chip, so the stage has no fill to renew. Each patched level has its own
+sign-off configuration with the level's limits and a frozen table that
+starts from the base's routed DEF and keeps the base layers, pins, pin
+order and outline.
+
+17.4 Measured figures
+---------------------
+
+The figures of the 1.2 base layouts are given below, from the spare
+reports and the flow of release 1.2 (runs/release_1.2.rst).
+
+.. table:: Spare cells measured
+
+   ==================================  ==============  ==============
+   Figure                              leine_acq       leine_acq8
+   ==================================  ==============  ==============
+   Islands, grid and named             100 + 3         120 + 3
+   Spare cells                         1,696           2,016
+   Tie cells of the islands            424             504
+   Share of placed instances           2.02%           1.96%
+   Spare flip-flops                    212             252
+   Largest distance to an island       146.4 um        136.9 um
+   Spares within 100 um of cfg_regs    28 + 196        37 + 232
+   ==================================  ==============  ==============
+
+The last row gives flip-flops and gates.
