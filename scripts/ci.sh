@@ -50,6 +50,7 @@ for level in leine_acq leine_acq8; do
   flow=build/$level/flow
   step "$level.function" signoff run "$config" -j "$THREADS" --out "build/signoff/ci_function_$level" \
     --only lock,design,bench,coverage,mutants
+  step "$level.netlist" make netlist-check LEVEL=$level THREADS="$THREADS"
   step "$level.placement" make place LEVEL=$level THREADS="$THREADS"
   step "$level.early" signoff run "$config" -j "$THREADS" --out "build/signoff/ci_early_$level" \
     --early "$flow/place.def"
@@ -59,13 +60,12 @@ for level in leine_acq leine_acq8; do
   step "$level.route_results" make route-check LEVEL=$level
   step "$level.trunks" make trunk-report LEVEL=$level THREADS="$THREADS"
   step "$level.clock_tree" make clock-report LEVEL=$level THREADS="$THREADS"
+  step "$level.spares" make spare-report LEVEL=$level THREADS="$THREADS"
+  step "$level.base_def" make def-check LEVEL=$level
   step "$level.equivalence" make equiv-final LEVEL=$level THREADS="$THREADS"
   step "$level.views" make views LEVEL=$level THREADS="$THREADS"
   step "$level.view_models" make views-check LEVEL=$level THREADS="$THREADS"
 done
-
-# The six-lane netlist must stay that of release 1.0.
-step leine_acq.netlist_1_0 make netlist-check LEVEL=leine_acq
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"
