@@ -301,6 +301,74 @@ pin-table: $(VIEWS_DIR)/manifest.txt
 	$(PYTHON) scripts/pin_table.py $(VIEWS_DIR)/$(LEVEL).lef $(PIN_TABLE_$(LEVEL))
 
 # ----------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------
+
+# A change after tape-out is a patch folder in eco/. Its patches are
+# applied to a copy of rtl/ and tb/, and its map reconnects spare cells
+# on the base's routed database. ECO_PATCH and ECO_NAME name another
+# patch folder and build folder.
+ECO_PATCH       ?= eco/trial
+ECO_NAME        ?= eco_trial
+ECO_LEVELS      := leine_acq8
+ECO_DIR         := $(BUILD)/$(ECO_NAME)
+ECO_SRC         := $(ECO_DIR)/src
+ECO_STAMP_DIR   := $(ECO_DIR)/stamp
+ECO_DESIGN      := $(ECO_SRC)/design.json
+ECO_NETLIST     := $(ECO_DIR)/synth/leine_acq.v
+ECO_RTL_FILES   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_PATCHES     := $(sort $(wildcard $(ECO_PATCH)/*.patch))
+ECO_MAP         := $(ECO_PATCH)/map.tcl
+ECO_BASE_DB     := $(FLOW_OUT)/$(FINISH_STAGE).odb
+ECO_EQUIV_DIR    = $(realpath build)/$(LEVEL)/$(ECO_NAME)/equiv
+ECO_SIGNOFF_DIR := build/signoff/$(patsubst eco_%,$(LEVEL)_%,$(ECO_NAME))
+ECO_CHECKS      := frozen,equiv,rtl,bench,gatesim,routing,antenna,drc,lvs,slack
+
+.PHONY: eco-level eco-trial eco-trial-signoff
+
+eco-level:
+	@test -n "$(filter $(LEVEL),$(ECO_LEVELS))" || { echo "the ECO trial is built on $(ECO_LEVELS) only"; exit 1; }
+	@test -n "$(ECO_PATCHES)" -a -f $(ECO_MAP) || { echo "$(ECO_PATCH) holds no patch or no map.tcl"; exit 1; }
+
+$(eval $(call stamp,eco_source,$(RTL_FILES) tb/leine_acq_tb.sv $(DESIGN_$(LEVEL)) $(ECO_PATCHES),$(ECO_SRC),$(ECO_STAMP_DIR)))
+$(eval $(call stamp,eco_synth,$(ECO_DESIGN) $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(VIEW_LIBS),$(LANE_DEFINE),$(ECO_STAMP_DIR)))
+$(eval $(call stamp,eco_metal,$(ECO_BASE_DB) flow/eco_metal.tcl $(ECO_MAP) flow/merge_gds.py $(VIEW_DIR)/trunk_rule.tcl $(BACKEND_COMMON),$(ECO_DIR),$(ECO_STAMP_DIR)))
+
+# The copy's design description names the patched sources and keeps
+# everything else of the level's own.
+$(ECO_DESIGN): $(ECO_STAMP_DIR)/eco_source.md5
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $(DESIGN_$(LEVEL)) > $@
+	! grep -q '"rtl/\|"tb/' $@
+
+$(ECO_RTL_FILES): $(ECO_DESIGN)
+
+$(ECO_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_NETLIST): $(ECO_STAMP_DIR)/eco_synth.md5
+	mkdir -p $(@D)
+	$(call run_synthesis,$(@D),$(FLOW_SDC))
+
+$(ECO_DIR)/leine_acq.gds: $(ECO_STAMP_DIR)/eco_metal.md5 $(FLOW_OUT)/leine_acq.gds
+	ECO_BASE_DB=$(ECO_BASE_DB) ECO_MAP=$(ECO_MAP) ECO_OUT=$(ECO_DIR) \
+	  $(call run_layout_script,flow/eco_metal.tcl,$(ECO_DIR)/eco_metal.log)
+	grep -h "^eco_metal: \(touched net\|instances\)" $(ECO_DIR)/eco_metal.log
+
+$(ECO_DIR)/leine_acq.def $(ECO_DIR)/leine_acq.v: $(ECO_DIR)/leine_acq.gds
+
+# The patched layout's netlist, with its scan chains, against the patched RTL
+eco-trial: private RTL_FILES := $(ECO_RTL_FILES)
+eco-trial: eco-level $(ECO_NETLIST) $(ECO_DIR)/leine_acq.gds
+	$(call run_equivalence_scan,$(ECO_EQUIV_DIR),$(ECO_DIR)/leine_acq.v)
+
+eco-trial-signoff: eco-level $(ECO_NETLIST) $(ECO_DIR)/leine_acq.gds
+	signoff run signoff/$(LEVEL)_trial.toml -D trial=$(ECO_DIR) --only $(ECO_CHECKS) -j 4 --out $(ECO_SIGNOFF_DIR)
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
