@@ -12,100 +12,94 @@ clock trunks). The block comes as two levels of module `leine_acq`:
 
 ![Routed layout of leine_acq8](doc/images/leine_acq8_routed.png)
 
-This is release 1.1 of the block. It adds `leine_acq8`, which
-builds the eight lanes that the statement of work plans on an outline of
-its own, 2958.24 x 1848.95 um, and takes a candidate in 21,039 cycles. The
-lane count is the define `LEINE_ACQ_LANES`, 6 unless a level's design
-description sets it, and the six-lane netlist is the same file as release
-1.0's. The ECO now repairs on sign-off's own extraction, which moved the
-layout of `leine_acq`, so that layout is signed off again as its 1.1
-layout. Both levels build from one Makefile with `LEVEL=leine_acq` (the
-default) or `LEVEL=leine_acq8`.
+This is release 1.2 of the block. It prepares both levels for metal-only
+fixes after tape-out. Each level carries spare cell islands over its whole
+standard-cell area, with larger islands beside `cfg_regs`, the record push
+and `reg_port`, and ID bits [15:8] read a metal-programmable `REVISION`,
+0 in this release, so the ID is unchanged. Each revision bit has a tie-low
+and a tie-high in the base, and a fix flips a bit in metal and vias. A fix
+is a patch folder in `eco/`, applied by make to a copy of `rtl/` and `tb/`
+and mapped onto named spares by the metal-only ECO stage
+(`flow/eco_metal.tcl`), which stops on any instance added, removed or
+moved. `rtl/`, `tb/` and `flow/` keep the base's state, and
+`make def-check` holds each level's routed DEF to its release SHA-256.
+Function, ports, outlines, clocks and limits are those of release 1.1.
 
-Whole `signoff` runs with `--record` on the release layouts gave
-`SIGNOFF PASS leine_acq8: 29 passed` (layout of commit `6dbd56a`) and
-`SIGNOFF PASS leine_acq: 29 passed` (layout of commit `f575802`,
-the same as `6dbd56a`'s), and the project's own checks passed on both.
-Release 1.1 is commit `cdbd16e`. From a clean clone of it, `make signoff`
-gave `SIGNOFF PASS` with every project check passing at both levels, and
-`signoff run signoff/leine_acq8.toml --release` gave
-`SIGNOFF PASS leine_acq8: 30 passed` (`runs/release_1.1.rst`). Later
-commits hold only its records and documents. `signoff/pending` is empty.
+Release 1.2 is the commit that names it here. The sign-off runs of the
+release, from a clean clone, are recorded in `runs/release_1.2.rst`. The
+figures below come from the release layouts (commit `69fcee1`, runs 41 to
+44 of `runs/index.rst`), which rebuild to the DEF hashes in
+`runs/leine_acq_1.2_def.sha256` and `runs/leine_acq8_1.2_def.sha256`.
+`signoff/pending` is empty.
+
+The trial of the ECO stage (`eco/trial`, `make eco-trial LEVEL=leine_acq8`,
+never released) flips revision bit 0 and rebuilds one live `cfg_regs`
+register bit on spares of `leine_acq8`, and is checked by its own sign-off
+configuration, `signoff/leine_acq8_trial.toml` (`runs/eco_trial.rst`).
 
 ## Targets and results of leine_acq8
 
 Each target of the specification is given against the measured result of
-the derivative's release layout. Sign-off figures come from the whole run
-on the layout of commit `6dbd56a` (run 34 of `runs/index.rst`), and the
-others name their script, run on the same layout.
+the derivative's release layout. Sign-off figures come from the run with
+`--record` on that layout (run 43) unless the source names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV and aging | 8.0 ns, slack >= 0 | +0.218 ns | sign-off slack |
-| Hold, every corner and mode | slack >= 0 | +0.077 ns | sign-off slack |
-| Register clock and scan shift | 40 ns | +18.8 ns shift setup | sign-off slack |
-| Aged timing, 1.113 late cell derate in force | slack >= 0 | +0.218 / +0.077 ns | `make aged-timing` |
+| Core clock, setup at slow corner with OCV and aging | 8.0 ns, slack >= 0 | +0.220 ns | sign-off slack |
+| Hold, every corner and mode | slack >= 0 | +0.072 ns | sign-off slack |
 | Lanes | 8 | 8 | testbench workload run |
 | Cycles per candidate | <= 23,000 | 21,039 (158 a 26.67 ms slot) | testbench workload run |
-| Clock insertion delay, `clk`, latest sink | <= 3.0 ns | 2.381 ns (sign-off mean 2.117 ns) | `make clock-report` |
-| Clock skew, `clk`, every sink, macros included | <= 0.6 ns | 0.373 ns | `make clock-report` |
-| Clock spread over the flip-flops | - | 0.217 ns | `make timing-record` |
-| Clock-pin slew at typical | <= 150 ps | 96 ps | sign-off clocks |
-| Trunk nets on Metal4/Metal5 at double width | all | 406 of 406 | `runs/trunk_report_leine_acq8.txt` |
-| Maximum transition, data / clock | 0.8 / 0.4 ns | met (worst data 0.677 ns) | sign-off electrical |
-| Static IR drop per rail | <= 2.5% | 0.095% | sign-off ir |
+| Clock insertion delay, `clk`, latest sink | <= 3.0 ns | 2.398 ns | `make clock-report` |
+| Clock skew, `clk`, every sink, macros included | <= 0.6 ns | 0.413 ns | `make clock-report` |
+| Clock-pin slew at typical | <= 150 ps | 94 ps | sign-off clocks |
+| Trunk nets on Metal4/Metal5 at double width | all | 383 of 383 | `runs/trunk_report_leine_acq8.txt` |
 | Outline | 1.6:1 | 1.59996:1 (die 2958.24 x 1848.95 um) | `make check` |
-| Die area goal | 5.40 to 5.55 mm2 | 5.470 mm2 | sign-off goals |
-| Starting utilization | 62% | 62.1% | `make check` |
-| Router DRC, KLayout DRC, LVS, antennas | clean | clean | sign-off |
-| KLayout DRC with the kit's extra rules | clean | clean, 862 rules, 0 markers | `runs/leine_acq8_closure.rst` |
-| Coverage, lines and branches | >= 90% | 99.64% and 99.48% | sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
-| Synthesized cells | about 105,000 (ceiling 210,000) | 107,495 (103,626 counted) | sign-off size |
-| Placed instances | about 128,000 | 126,323 | sign-off placement |
-
-Power on the workload run is 191.3 mW at the slow corner (SRAMs 59.8 mW),
-and by corner and mode it is given in `doc/integration.rst`.
+| Die area goal | 5.40 to 5.55 mm2 | 5.470 mm2 | sign-off placement |
+| Spare cells and their ties | about 1.5 to 2% of placed instances | 2,520 (2,016 spares, 504 ties), 1.96% | `runs/spare_report_leine_acq8.txt` |
+| Largest distance from the rows to a spare island | <= 150 um | 136.9 um (bound 139.2 um) | `runs/spare_report_leine_acq8.txt` |
+| Spares within 100 um of `cfg_regs`, record push, `reg_port` | flip-flops and gates | 37 + 232, 16 + 113, 10 + 65 | `runs/spare_report_leine_acq8.txt` |
+| ID register, REVISION | 0 | 0x4C41_0008 read | testbench registers run |
+| 1.2 netlist against release 1.1's | equal | equal | `runs/netlist_1.2.rst` |
+| Synthesized cells | about 105,000 (ceiling 210,000) | 108,086 (103,539 counted) | sign-off size |
+| Placed instances | about 128,000 | 128,702 | `runs/spare_report_leine_acq8.txt` |
+| Power, workload, func, slow corner | - | 193.3 mW | sign-off power |
 
 ## Targets and results of leine_acq
 
-The six-lane level keeps its release 1.0 netlist and outline. Its 1.1
-layout differs from 1.0's only in the ECO, which now adds 920 cells
-where it added 2,673 hold buffers. Sign-off figures come from the whole
-run on the layout of commit `f575802`, and the others name their script,
-run on the same layout.
+Sign-off figures come from the run with `--record` on the six-lane
+release layout (run 44) unless the source names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner with OCV and aging | 8.0 ns, slack >= 0 | +0.203 ns | sign-off slack |
-| Hold, every corner and mode | slack >= 0 | +0.064 ns | sign-off slack |
-| Register clock and scan shift | 40 ns | +18.7 ns shift setup | sign-off slack |
-| Aged timing, 1.113 late cell derate in force | slack >= 0 | +0.203 / +0.064 ns | `make aged-timing` |
+| Core clock, setup at slow corner with OCV and aging | 8.0 ns, slack >= 0 | +0.164 ns | sign-off slack |
+| Hold, every corner and mode | slack >= 0 | +0.071 ns | sign-off slack |
 | Cycles per candidate times lanes | <= 184,000 | 168,474 (28,079 x 6) | testbench workload run |
 | Lanes | 4 to 8 | 6 | `runs/lane_sizing.rst` |
-| Clock insertion delay, `clk`, latest sink | <= 3.0 ns | 2.526 ns (sign-off mean 2.226 ns) | `make clock-report` |
-| Clock skew, `clk`, every sink, macros included | <= 0.6 ns | 0.384 ns | `make clock-report` |
-| Clock-pin slew at typical | <= 150 ps | 83 ps | sign-off clocks |
-| Trunk nets on Metal4/Metal5 at double width | all | 373 of 373 | `runs/trunk_report.txt` |
-| Maximum transition, data / clock | 0.8 / 0.4 ns | met (worst data 0.685 ns) | sign-off electrical |
-| Static IR drop per rail | <= 2.5% | 0.076% | sign-off ir |
+| Clock insertion delay, `clk`, latest sink | <= 3.0 ns | 2.402 ns | `make clock-report` |
+| Clock skew, `clk`, every sink, macros included | <= 0.6 ns | 0.494 ns | `make clock-report` |
+| Clock-pin slew at typical | <= 150 ps | 91 ps | sign-off clocks |
+| Trunk nets on Metal4/Metal5 at double width | all | 346 of 346 | `runs/trunk_report.txt` |
 | Outline | 1.6:1 | 1.60001:1 (die 2825.28 x 1765.79 um) | `make check` |
-| Die area goal | 4.93 to 5.00 mm2 | 4.989 mm2 | sign-off goals |
-| Starting utilization | 62% | 62.0% | `make check` |
-| Router DRC, KLayout DRC, LVS, antennas | clean | clean | sign-off |
-| KLayout DRC with the kit's extra rules | clean | clean, 862 rules, 0 markers | `runs/extraction.rst` |
-| Coverage, lines and branches | >= 90% | 99.55% and 99.30% | sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
-| Placed instances | about 105,000 | 103,311 | sign-off placement |
+| Die area goal | 4.93 to 5.00 mm2 | 4.989 mm2 | sign-off placement |
+| Spare cells and their ties | about 1.5 to 2% of placed instances | 2,120 (1,696 spares, 424 ties), 2.02% | `runs/spare_report.txt` |
+| Largest distance from the rows to a spare island | <= 150 um | 146.4 um (bound 148.7 um) | `runs/spare_report.txt` |
+| Spares within 100 um of `cfg_regs`, record push, `reg_port` | flip-flops and gates | 28 + 196, 10 + 65, 10 + 65 | `runs/spare_report.txt` |
+| ID register, REVISION | 0 | 0x4C41_0006 read | testbench registers run |
+| 1.2 netlist against release 1.0's | equal | equal | `runs/netlist_1.2.rst` |
+| Synthesized cells | about 87,000 | 87,506 (84,289 counted) | sign-off size |
+| Placed instances | about 105,000 | 105,170 | `runs/spare_report.txt` |
+| Power, workload, func, slow corner | - | 145.8 mW | sign-off power |
 
-Power on the workload run is 143.0 mW (SRAMs 34.5 mW) at the slow corner, and by corner and
-mode it is given in `doc/integration.rst`. IR drop of either level is fed
-from the block's TopMetal2 pins, which is the boundary that a block has, so
-the chip adds its own share of the 2.5%.
+Both levels are held against release 1.1 in `runs/spares_1.2.rst`. The
+setup slack of `leine_acq` fell by 39 ps and the skew of both levels rose,
+by 110 and 40 ps, because the spare flip-flops are ungated sinks spread
+over the whole die. The whole sign-off runs of the release, with DRC, LVS,
+IR drop, coverage and mutants, are recorded in `runs/release_1.2.rst`.
 
-The RTL is frozen at commit `a825c3a` with one later change, the lane
-define (`doc/spec.rst`, section 14.1). The outlines are fixed in
-`doc/spec.rst`, sections 10.1 and 16.1.
+The RTL is frozen at commit `a825c3a` with two later changes, the lane
+define and the revision field (`doc/spec.rst`, section 14.1). The outlines
+are fixed in `doc/spec.rst`, sections 10.1 and 16.1, and the spare cells
+and the ECO stage are specified in section 17.
 
 ## Building and testing
 
@@ -126,11 +120,12 @@ sign-off's early check on the placed design, the floorplan and scan check,
 the scan shift and reset-value simulations, the route result check
 against `signoff/pending`, the trunk and clock reports, the equivalence
 check of the routed netlist against the RTL, and the hand-off views with
-the check of their timing models. It ends with the check that the
-six-lane netlist keeps release 1.0's SHA-256, and its last line is
-`N passed, N failed`. On a clean clone of release 1.1 with an empty home
-folder and eight threads it gave `28 passed, 0 failed` in 32 minutes
-(`runs/release_1.1.rst`).
+the check of their timing models. Each level also gets the check of its
+netlist against the 1.2 SHA-256, the spare report's check and the check of
+its routed DEF against the release SHA-256. The last line is
+`N passed, N failed`. The ECO trial is not part of CI: it is run by
+`make eco-trial eco-trial-signoff LEVEL=leine_acq8` and recorded in
+`runs/eco_trial.rst`.
 
 Every target below takes `LEVEL`:
 
@@ -138,7 +133,8 @@ Every target below takes `LEVEL`:
 |---|---|
 | `make view` | long-life Liberty per corner and the trunk rule, in `build/view` |
 | `make synth` | synthesis of the RTL with the level's lane define |
-| `make netlist-check` | the six-lane netlist against release 1.0's SHA-256 |
+| `make netlist-check` | the netlist against its release 1.2 SHA-256 |
+| `make netlist-proof` | equivalence of the netlist with a released one, `RELEASED_NETLIST=path` |
 | `make place` | floorplan, macros, pins, grid, scan chains, placement, floorplan check |
 | `make finish` | clock tree, routing, fill, the ECO on the routed design, DEF, netlist, SPEF and GDS |
 | `make eco` | the scripted ECO alone (slew, setup and hold repair on sign-off's extraction of the routed DEF, and tapered trunk nets routed again) |
@@ -147,6 +143,10 @@ Every target below takes `LEVEL`:
 | `make views-check` | times every port through the Liberty models and through the netlist with its SPEF |
 | `make pin-table` | the level's pin table of the integration notes, from the LEF |
 | `make trunk-table` | the trunk report, copied to `runs/` |
+| `make spare-report`, `make spare-table` | the spare cell report and its check, and its copy in `runs/` |
+| `make def-check` | the routed DEF against its release 1.2 SHA-256 |
+| `make eco-trial` | `leine_acq8` only: the trial patch applied to a copy, synthesized, mapped onto spares by the metal-only ECO stage, and proved equal to the patched RTL |
+| `make eco-trial-signoff` | the trial's sign-off checks (frozen, equiv, rtl, bench, gatesim, routing, antenna, drc, lvs, slack) |
 | `make timing-record` | worst paths by group, exceptions and clock spread of a sign-off run |
 | `make power-corners` | power by corner and mode on a sign-off run |
 | `make model` | replays the test cases through the reference model |
@@ -164,28 +164,29 @@ Every target below takes `LEVEL`:
 | `view/` | long-life view generator |
 | `flow/` | layout stages |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configuration of each level, locked limits, open items |
+| `signoff/` | sign-off configuration of each level and of the ECO trial, locked limits, open items |
+| `eco/` | metal-only fixes as patch folders, and the trial patch |
 | `tools/` | everything that names the team tools, with their versions |
 | `doc/` | specification, interface, plan review, integration notes |
 | `runs/` | run table and run records |
 
 ## What was run and what was not
 
-On each level's release layout the whole `signoff` run passed every check,
-and the project's own checks passed: the floorplan and scan check, the
-trunk and clock reports, the route check, equivalence of the routed
-netlist, the scan shift and reset-value simulations, the aged timing
-check, the timing record, the power by corner, and the hand-off views with
-the check of their timing models. The kit's extra DRC rules were run on
-the derivative's release layout with `-D decks=extra --only drc`
-and on the six-lane level's 1.1 layout in the same way
-(`runs/leine_acq8_closure.rst`, `runs/extraction.rst`). Neither found a
-marker.
+The release 1.2 layouts of both levels were checked by sign-off runs with
+`--record` (timing, power, placement, routing), by the spare reports, the
+trunk and clock reports, and by the proofs of the 1.2 netlists against the
+released ones. The whole `signoff` runs, `make signoff` with the project's
+own checks, and the `--release` runs of both levels are those of the
+clean clone of the release commit (`runs/release_1.2.rst`). The kit's
+extra DRC rules run once on each level's release layout with
+`-D decks=extra --only drc`, recorded in the same file.
 
 Not run: ATPG (the scan check is a shift test), IR drop at other corners
 than slow and in shift, a shift simulation for power (the shift power is
-an estimate), the typical timing models against the netlist, and the
-abstract in a chip-level router.
+an estimate), the typical timing models against the netlist, the
+abstract in a chip-level router, and a metal fix of the six-lane level
+(the trial runs on `leine_acq8` only). The base carries no metal fill,
+which is left to the chip.
 
 ## Open items
 
@@ -193,5 +194,7 @@ No sign-off item is open (`signoff/pending` is empty). The weaknesses on
 record are the mutant survivors that no port shows (`runs/mutants_first.rst`,
 `runs/mutants_second.rst` and, for the derivative,
 `runs/leine_acq8_closure.rst`; reasons by reading, not proved), the limits
-of the hand-off views given in `doc/integration.rst`, and the IR drop,
-which is fed from the block's own pins and must be shared with the chip.
+of the hand-off views given in `doc/integration.rst`, the IR drop,
+which is fed from the block's own pins and must be shared with the chip,
+and the spare coverage of the six-lane level, whose sampled bound of
+148.7 um leaves 1.3 um below the 150 um limit.
