@@ -67,6 +67,32 @@ if {$edits ne ""} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 
+# Repair can split an input port's net and leave registers on the port
+# itself (rst_n and reg_rst_n of the eight-lane 1.2 layout), which fails
+# sign-off's port buffer check, so such a net gets one buffer at its pin.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_(buf_|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+      incr bare
+    }
+  }
+  if {$bare == 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  puts "eco: port [$bterm getName] given a buffer, [llength $loads] loads"
+}
+
 # Only new and resized cells may move, so the rest stay locked while the
 # placement is legalized.
 set changed {}
