@@ -61,7 +61,7 @@ the derivative's release layout. Sign-off figures come from the run with
 | ID register, REVISION | 0 | 0x4C41_0008 read | testbench registers run |
 | 1.2 netlist against release 1.1's | equal | equal | `runs/netlist_1.2.rst` |
 | Synthesized cells | about 105,000 (ceiling 210,000) | 108,086 (103,539 counted) | sign-off size |
-| Placed instances | about 128,000 | 128,702 | `runs/spare_report_leine_acq8.txt` |
+| Placed instances | about 128,000 | 128,704 | `runs/spare_report_leine_acq8.txt` |
 | Power, workload, func, slow corner | - | 193.3 mW | sign-off power |
 
 ## Targets and results of leine_acq
