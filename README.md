@@ -27,8 +27,10 @@ Function, ports, outlines, clocks and limits are those of release 1.1.
 
 Release 1.2 is the commit that names it here. The sign-off runs of the
 release, from a clean clone, are recorded in `runs/release_1.2.rst`. The
-figures below come from the release layouts (commit `69fcee1`, runs 41 to
-44 of `runs/index.rst`), which rebuild to the DEF hashes in
+figures below come from the release layouts (commit `b7f9abc` for
+`leine_acq8` and `69fcee1` for `leine_acq`, whose layout that commit
+leaves unchanged; runs 41 to 47 of `runs/index.rst`), which rebuild to the
+DEF hashes in
 `runs/leine_acq_1.2_def.sha256` and `runs/leine_acq8_1.2_def.sha256`.
 `signoff/pending` is empty.
 
