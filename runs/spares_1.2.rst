@@ -13,7 +13,7 @@ release 1.1.
 =======
 
 The runs are listed in the next table. Placement and global route were
-read before detailed routing in each run that reached it. Rows 38 to 44
+read before detailed routing in each run that reached it. Rows 38 to 47
 of runs/index.rst are the runs that decided something.
 
 .. table:: Layout runs of release 1.2
@@ -37,10 +37,20 @@ of runs/index.rst are the runs that decided something.
    c     (work)      8      placement stopped, DPL-0033, 3 overlaps        Each pair was held at its own tie, and held
                                                                            pairs overlapped. The eight pairs now stand
                                                                            in one row at the centre of their ties.
-   41    69fcee1     8      routed, ECO +0.219 / +0.072 ns                 Release layout of leine_acq8.
+   41    69fcee1     8      routed, ECO +0.219 / +0.072 ns                 Layout of runs 43 and 45.
    42    69fcee1     6      routed, ECO +0.158 / +0.071 ns                 Release layout of leine_acq.
    43    69fcee1     8      sign-off with --record, +0.220 / +0.072 ns     Timing, power, placement and routing.
    44    69fcee1     6      sign-off with --record, +0.164 / +0.071 ns     Timing, power, placement and routing.
+   45    b1dd5b2     8      whole sign-off run of the release clone,       electrical failed: rst_n and reg_rst_n
+                            29 passed, electrical failed                   meet the reset synchronizers with no
+                                                                           buffer. Repair had split each port's net
+                                                                           and left registers on the port itself.
+                                                                           The ECO now gives such a port one buffer
+                                                                           at its pin.
+   46    b7f9abc     8      routed, ECO +0.219 / +0.072 ns, two port       Release layout of leine_acq8. The
+                            buffers                                        six-lane layout of the same commit is
+                                                                           that of run 42, byte for byte.
+   47    b7f9abc     both   electrical and slack, 19 of 19 and 39 of 39    The port buffer check passed on both.
    ====  ==========  =====  =============================================  ==========================================
 
 A trial of a 135 um island target on a 10 um raster added 40 islands to
@@ -58,7 +68,8 @@ global routing could see.
 
 The release layouts are held against those of release 1.1 in the next
 table. Sign-off figures are from the runs with ``--record`` on the
-layouts of runs 41 and 42 (runs 43 and 44) (timing, power, placement, routing), and the
+layouts of runs 41 and 42 (runs 43 and 44), which the port buffers of
+run 46 left unchanged in timing and power (timing, power, placement, routing), and the
 clock figures from ``make clock-report`` on the same layouts.
 
 .. table:: Release 1.2 against release 1.1
