@@ -20,17 +20,21 @@ reconnects cells of the base as the next table gives, and adds none.
 
 .. table:: Cells that the trial reconnects
 
-   ==================================  ================  ==================  ================================
-   Cell                                Master            Place (um)          Role in the patch
-   ==================================  ================  ==================  ================================
-   u_cfg.g_revision[0].u_bit._1_       sg13g2_tielo      beside the read mux taken off the bit's net
-   u_cfg.g_revision[0].u_bit.opposite  sg13g2_tiehi      beside the read mux drives the bit's net
-   u_cfg.enable (original register)    sg13g2_sdfrbpq_1  1708.56, 731.43     keeps only its scan link
-   spare_cfg_flop_0                    sg13g2_sdfrbpq_1  1693.20, 519.75     the new CTRL.ENABLE register
-   spare_cfg_inv1_0                    sg13g2_inv_1      1710.48, 527.31     inverted enable
-   spare_cfg_oai21_0                   sg13g2_o21ai_1    1702.32, 527.31     hold term
-   spare_cfg_oai21_1                   sg13g2_o21ai_1    1714.32, 531.09     next state
-   ==================================  ================  ==================  ================================
+   ==================================  ================  ================  ================================
+   Cell                                Master            Place (um)        Role in the patch
+   ==================================  ================  ================  ================================
+   u_cfg.g_revision[0].u_bit._1_       sg13g2_tielo      1776.00, 652.05   taken off the bit's net
+   u_cfg.g_revision[0].u_bit.opposite  sg13g2_tiehi      1778.40, 652.05   drives the bit's net
+   u_cfg.enable (original register)    sg13g2_sdfrbpq_1  1708.56, 731.43   keeps only its scan link
+   spare_cfg_flop_0                    sg13g2_sdfrbpq_1  1693.20, 519.75   the new CTRL.ENABLE register
+   spare_cfg_inv1_0                    sg13g2_inv_1      1710.48, 527.31   inverted enable
+   spare_cfg_oai21_0                   sg13g2_o21ai_1    1702.32, 527.31   hold term
+   spare_cfg_oai21_1                   sg13g2_o21ai_1    1714.32, 531.09   next state
+   ==================================  ================  ================  ================================
+
+Places are cell centres on the release 1.2 base. The revision ties stand
+beside the read mux, and the cfg island 212 um south of the original
+register.
 
 The next state is rebuilt as in the base, ``hold = !((enable | write) &
 data)`` and ``next = !((!enable | write) & hold)``, which is the written
@@ -43,10 +47,30 @@ no input floats and the chain stays whole.
 2. ECO stage
 ============
 
-The stage changed 16 nets and routed 15 of them again by incremental
-global and detailed routing in about 3 s of routing time, with no router
-violation and no antenna violation. Its own count before and after the
-route was::
+The stage found the 15 touched nets below (nets whose connections
+changed), given with their loads after the edit. ``_063900_`` is the CTRL
+write strobe, ``net1154`` the data bit and ``net30132`` the reset, and no
+net exceeds the fanout limit of 8. All 15 were routed again by incremental
+global and detailed routing, with no router violation and no antenna
+violation, and the router moved no untouched net::
+
+   eco_metal: touched net _020561_                                 1 loads
+   eco_metal: touched net _024495_                                 1 loads
+   eco_metal: touched net _063900_                                 5 loads
+   eco_metal: touched net u_cfg.enable                             3 loads
+   eco_metal: touched net spare_cfg_low0                           7 loads
+   eco_metal: touched net spare_cfg_high0                          7 loads
+   eco_metal: touched net spare_cfg_low1                           7 loads
+   eco_metal: touched net spare_cfg_low2                           5 loads
+   eco_metal: touched net spare_cfg_low5                           5 loads
+   eco_metal: touched net scan_110499_Q                            5 loads
+   eco_metal: touched net net1154                                  7 loads
+   eco_metal: touched net net30132                                 6 loads
+   eco_metal: touched net eco_enable_inverted                      3 loads
+   eco_metal: touched net eco_enable_hold                          1 loads
+   eco_metal: touched net eco_enable_next                          1 loads
+
+Its own count before and after the route was::
 
    eco_metal: after the map: instances added 0, removed 0, moved 0, reoriented 0, resized 0, status changed 0
    eco_metal: route: 0 router violations
@@ -57,6 +81,26 @@ route was::
 The base carries no metal fill, so the stage renews none. The patched
 layout's netlist was proved equal to the patched RTL with scan held off
 (``Verdict: EQUIVALENT (exit 0)``, make eco-trial).
+
+The trial was built on three bases in turn, since the base was rebuilt
+twice during the work, and redid itself each time. The map finds its
+cells by query from the register name, so it needed no change. The
+table below gives the run times with six threads. The equivalence check
+shared the machine with other sign-off runs, so its time varies.
+
+.. table:: Run times of make eco-trial
+
+   ====================  ============  ============  =============  ==============
+   Base DEF (SHA-256)    Synthesis     ECO stage     Equivalence    Trial DEF
+   ====================  ============  ============  =============  ==============
+   ``ca7fd9df...``       14 s          26 s          9 min 24 s     ``b92e8c7d...``
+   ``a3f48507...``       not rerun     23 s          11 min 33 s    ``7e5008db...``
+   ``395670a6...``       not rerun     18 s          5 min 37 s     ``61e77be1...``
+   ====================  ============  ============  =============  ==============
+
+The ECO stage times include the GDS merge. Run again on the same base, the
+stage wrote the same DEF. The last row is the release 1.2 base of
+commit ``b7f9abc``, on which the figures above and below were taken.
 
 3. Sign-off of the trial
 ========================
@@ -98,28 +142,72 @@ The frozen table kept base_layers, pins, pin_order and outline, each with
 
 cells_added and cells_removed read 1 although no instance was added or
 removed. The start and final layouts that frozen wrote hold the same
-instances with the same masters and places (their dumps are equal, and
-the instance lists of their netlists differ only by the three new nets),
-and the stage's own count is 0. The figure most likely counts the
-CTRL.ENABLE register, whose function moved from the original cell to a
-spare, but the command's report does not say so, and this remains
-unexplained.
+instances with the same masters and places, and the stage's own count is
+0. The two figures count netlist cells, and a cell with no pin connected
+is not one. The tie-high ``u_cfg.g_revision[0].u_bit.opposite`` has no
+connection in the base and drives the revision net after the patch, so it
+counts as added, and the tie-low ``u_cfg.g_revision[0].u_bit._1_``, now
+with no connection, counts as removed. Every revision flip by its opposite
+tie will read 1 and 1 in these figures, while base_layers reads 0
+changes.
 
 4. Swapped spare inputs
 =======================
 
 tests/faults/eco_swapped_inputs.patch swaps the write strobe and the data
-bit on the inputs of spare_cfg_oai21_0 in a copy of the map. Built into
-build/leine_acq8/eco_trial_swapped on the base of commit ``69fcee1`` and
-checked with ``--only equiv``, it failed as it must::
+bit on the inputs of spare_cfg_oai21_0 in a copy of the map, so that a
+write of 0 to CTRL no longer clears CTRL.ENABLE. It was applied to a
+scratch copy of eco/trial and built into build/leine_acq8/eco_trial_swapped
+with ``make eco-trial ECO_PATCH=<copy> ECO_NAME=eco_trial_swapped``, on the
+first base of the table above (``ca7fd9df...``, before commit
+``69fcee1``). The stage accepted the map, whose fanout and connections were
+sound, and the project's equivalence check in make eco-trial failed in
+2 min 46 s::
 
-   FAIL  equiv
-     registers fail 743 of 12993 registers' next states differ from the
-     synthesised netlist: u_cfg.sticky[1], u_cfg.sticky_read[1], ...
+   diagnosis: suspect: spare_cfg_flop_0 (sg13g2_sdfrbpq_1) net scan_110499_Q, may have to be the golden's u_cfg.enable
+   Verdict: NOT-EQUIVALENT (exit 1)
 
-5. Not run
+``signoff run signoff/leine_acq8_trial.toml -D
+trial=build/leine_acq8/eco_trial_swapped --only equiv`` then failed with
+exit status 1 in 1 min 35 s::
+
+   FAIL  equiv        5 of 6 items passed, 92 s
+           fail registers: 743 of 12993 registers' next states differ from the synthesised netlist: u_cfg.sticky[1], u_cfg.sticky_read[1], u_cfg.template_bits[0], u_cfg.template_bits[100], u_cfg.template_bits[101] and 738 more
+           note: 1 registers of the final netlist have no partner: spare_cfg_flop_0
+   SIGNOFF FAIL leine_acq8_trial (not signed off): 0 passed; failed: equiv
+
+5. Stops of the stage
+=====================
+
+The stage's own checks were each seen to stop it once, on scratch maps
+that were not kept. A map that moved spare_cfg_inv1_0 by one site gave::
+
+   eco_metal:   moved spare_cfg_inv1_0: 1709760 525420 to 1710240 525420
+   Error: eco_metal.tcl, 194 after the map: 1 instance changes in a metal-only ECO
+
+and one that left the input of spare_cfg_inv4_0 open gave::
+
+   eco_metal:   input spare_cfg_inv4_0/A is open
+   Error: eco_metal.tcl, 271 the map leaves 1 faults
+
+The antenna cure was exercised on a net of about 2 mm from
+spare_g000_nand2_0 to spare_g040_nand2_0, with the router's own antenna
+cure switched off in a scratch copy of the stage. The reroute left the
+violation, and the nearest unused spare diode cured it::
+
+   eco_metal: antenna on probe_long at spare_g040_nand2_0, routed again
+   eco_metal: antenna on probe_long at spare_g040_nand2_0, wired to spare_g040_diode_0
+   eco_metal: no antenna violation
+
+6. Not run
 ==========
 
 The trial was not run through the structure, crossings, electrical,
-power, IR or mutant checks, nor with the kit's extra DRC rules, and no
-metal fix of the six-lane level was tried. CI does not run the trial.
+power, IR or mutant checks, nor with the kit's extra DRC rules or its
+density rules, and no metal fix of the six-lane level was tried. The
+project's own checks of a routed layout (trunk report, clock report, scan
+shift and reset-value simulations) were not run on the trial. The stage's
+handling of a router stop on an untouched net (DRT-1231) was never
+reached, so it is untested. The swapped-input patch has no entry under the
+command's faults check, and was run by hand as above. CI does not run the
+trial.
