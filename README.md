@@ -25,8 +25,12 @@ moved. `rtl/`, `tb/` and `flow/` keep the base's state, and
 `make def-check` holds each level's routed DEF to its release SHA-256.
 Function, ports, outlines, clocks and limits are those of release 1.1.
 
-Release 1.2 is the commit that names it here. The sign-off runs of the
-release, from a clean clone, are recorded in `runs/release_1.2.rst`. The
+Release 1.2 is commit `00faf30`. From a clean clone of it, `make signoff`
+gave `SIGNOFF PASS` with every project check passing at both levels, and
+`signoff run signoff/LEVEL.toml --release` gave `SIGNOFF PASS leine_acq8:
+30 passed` and `SIGNOFF PASS leine_acq: 30 passed`
+(`runs/release_1.2.rst`). Later commits hold only its records and
+documents. The
 figures below come from the release layouts (commit `b7f9abc` for
 `leine_acq8` and `69fcee1` for `leine_acq`, whose layout that commit
 leaves unchanged; runs 41 to 47 of `runs/index.rst`), which rebuild to the
@@ -65,6 +69,12 @@ the derivative's release layout. Sign-off figures come from the run with
 | Synthesized cells | about 105,000 (ceiling 210,000) | 108,086 (103,539 counted) | sign-off size |
 | Placed instances | about 128,000 | 128,704 | `runs/spare_report_leine_acq8.txt` |
 | Power, workload, func, slow corner | - | 193.3 mW | sign-off power |
+| Register clock and scan shift | 40 ns | +19.1 ns shift setup | release clone, sign-off slack |
+| Maximum transition, data / clock | 0.8 / 0.4 ns | met (worst clock pin 0.266 ns) | release clone, sign-off electrical |
+| Static IR drop per rail | <= 2.5% | 0.074% | release clone, sign-off ir |
+| Router DRC, KLayout DRC, LVS, antennas | clean | clean | release clone, sign-off |
+| Coverage, lines and branches | >= 90% | 99.64% and 99.48% | release clone, sign-off coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release clone, sign-off mutants |
 
 ## Targets and results of leine_acq
 
@@ -91,6 +101,12 @@ release layout (run 44) unless the source names another run.
 | Synthesized cells | about 87,000 | 87,506 (84,289 counted) | sign-off size |
 | Placed instances | about 105,000 | 105,170 | `runs/spare_report.txt` |
 | Power, workload, func, slow corner | - | 145.8 mW | sign-off power |
+| Register clock and scan shift | 40 ns | +19.1 ns shift setup | release clone, sign-off slack |
+| Maximum transition, data / clock | 0.8 / 0.4 ns | met (worst data 0.681 ns) | release clone, sign-off electrical |
+| Static IR drop per rail | <= 2.5% | 0.100% | release clone, sign-off ir |
+| Router DRC, KLayout DRC, LVS, antennas | clean | clean | release clone, sign-off |
+| Coverage, lines and branches | >= 90% | 99.55% and 99.30% | release clone, sign-off coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | release clone, sign-off mutants |
 
 Both levels are held against release 1.1 in `runs/spares_1.2.rst`. The
 setup slack of `leine_acq` fell by 39 ps and the skew of both levels rose,
@@ -180,8 +196,9 @@ trunk and clock reports, and by the proofs of the 1.2 netlists against the
 released ones. The whole `signoff` runs, `make signoff` with the project's
 own checks, and the `--release` runs of both levels are those of the
 clean clone of the release commit (`runs/release_1.2.rst`). The kit's
-extra DRC rules run once on each level's release layout with
-`-D decks=extra --only drc`, recorded in the same file.
+extra DRC rules (`-D decks=extra --only drc`) had not finished on the
+derivative's release layout when the release landed, and were not run on
+the six-lane one, so they stand unchecked on the 1.2 layouts.
 
 Not run: ATPG (the scan check is a shift test), IR drop at other corners
 than slow and in shift, a shift simulation for power (the shift power is
@@ -198,5 +215,6 @@ record are the mutant survivors that no port shows (`runs/mutants_first.rst`,
 `runs/leine_acq8_closure.rst`; reasons by reading, not proved), the limits
 of the hand-off views given in `doc/integration.rst`, the IR drop,
 which is fed from the block's own pins and must be shared with the chip,
-and the spare coverage of the six-lane level, whose sampled bound of
-148.7 um leaves 1.3 um below the 150 um limit.
+the spare coverage of the six-lane level, whose sampled bound of
+148.7 um leaves 1.3 um below the 150 um limit, and the kit's extra DRC
+rules, not yet run to the end on the 1.2 layouts.
