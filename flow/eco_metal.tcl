@@ -21,6 +21,14 @@ read_libraries
 read_db $base_db
 set block [ord::get_db_block]
 
+# A metal fix changes Metal1 to Metal4 and Via1 to Via3 only. The
+# layers above carry the grid and the clock trunks, and their masks stay
+# as the base's. The range is given to each touched net alone. As the
+# session's range, it made the detailed router route every net with wire
+# above it again (26,000 nets with it set there too, 286 without).
+set eco_bottom_layer Metal1
+set eco_top_layer    Metal4
+set eco_top_level    [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
 set_routing_layers -signal $route_layers -clock $trunk_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -116,6 +124,33 @@ proc compare_instances {before label} {
   }
 }
 
+# Highest routing level that a net's wire reaches, vias by their top layer
+proc wire_top_level {net} {
+  if {![info exists ::level_iterator]} {
+    set ::level_iterator [odb::dbWireShapeItr]
+    set ::level_shape    [odb::dbShape]
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set top 0
+  $::level_iterator begin $wire
+  while {[$::level_iterator next $::level_shape]} {
+    if {[$::level_shape isVia]} {
+      set layer [[$::level_shape getTechVia] getTopLayer]
+    } else {
+      set layer [$::level_shape getTechLayer]
+    }
+    set top [expr {max($top, [$layer getRoutingLevel])}]
+  }
+  return $top
+}
+
+proc eco_low_net {net} {
+  expr {[wire_top_level $net] <= $::eco_top_level}
+}
+
 set base_instances [instance_records]
 set base_nets      [net_records]
 set base_wires     [wire_records]
@@ -182,6 +217,50 @@ proc eco_connect {inst pin net} {
   eco_disconnect $inst $pin
   release $net
   [eco_pin $inst $pin] connect $net
+  if {[string match spare_* [$inst getName]]} {
+    dict set ::spare_pins [$inst getName] $pin [$net getName]
+  }
+}
+
+# A pin of a used spare that stays on its net, such as a reset input
+# that stays on its tie
+proc eco_keep {inst pin} {
+  set net [[eco_pin $inst $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin is open"
+  }
+  dict set ::spare_pins [$inst getName] $pin [$net getName]
+}
+
+# Spares and revision bits that the map uses, for the spare report
+set spare_uses {}
+set spare_pins {}
+set revision_flips {}
+
+proc eco_use {inst role} {
+  if {![string match spare_* [$inst getName]]} {
+    error "[$inst getName] is no spare"
+  }
+  if {[dict exists $::spare_uses [$inst getName]]} {
+    error "spare [$inst getName] is used twice"
+  }
+  dict set ::spare_uses [$inst getName] [list [[$inst getMaster] getName] $role]
+}
+
+proc eco_revision {bit} {
+  set low  [eco_inst "u_cfg.g_revision\\\[$bit\\\].u_bit._1_"]
+  set high [eco_inst "u_cfg.g_revision\\\[$bit\\\].u_bit.opposite"]
+  if {[[$low getMaster] getName] ne "sg13g2_tielo" || [[$high getMaster] getName] ne "sg13g2_tiehi"} {
+    error "revision bit $bit has no tie pair"
+  }
+  set net [[eco_pin $low L_LO] getNet]
+  if {$net eq "NULL"} {
+    error "revision bit $bit is not on its tie-low"
+  }
+  eco_disconnect $low L_LO
+  eco_connect $high L_HI $net
+  lappend ::revision_flips $bit
+  return $net
 }
 
 # Liberty's fanout limit of the kit's cells, which the map keeps to on
@@ -271,6 +350,19 @@ if {[llength $faults]} {
   error "the map leaves [llength $faults] faults"
 }
 
+# A touched net is routed again whole, so its base wire must lie on the
+# layers that the fix may change.
+set high_nets {}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {![eco_low_net $net]} {
+    lappend high_nets $name
+  }
+}
+if {[llength $high_nets]} {
+  error "touched nets with base wiring above $eco_top_layer: $high_nets"
+}
+
 foreach name $touched {
   set net [$block findNet $name]
   puts [format "eco_metal: touched net %-40s %d loads" $name [dict get $touched_loads $name]]
@@ -279,6 +371,7 @@ foreach name $touched {
   }
 }
 puts "eco_metal: [llength $touched] touched nets"
+set_net_routing -layers Metal2-$eco_top_layer [get_nets $touched]
 global_route -end_incremental
 
 # ----------------------------------------------------------------------
@@ -419,6 +512,7 @@ for {set round 1} {[set violations [check_antennas -report_file $antenna_report]
     if {$round == 2} {
       set diode [nearest_spare_diode $inst]
       puts "eco_metal: antenna on [$net getName] at [$inst getName], wired to [$diode getName]"
+      eco_use $diode "antenna diode of [$net getName]"
       eco_connect $diode A $net
     } else {
       puts "eco_metal: antenna on [$net getName] at [$inst getName], routed again"
@@ -449,6 +543,16 @@ dict for {name record} [wire_records] {
   }
 }
 puts "eco_metal: [llength $rerouted] nets rerouted, [llength $others] of them untouched: [lrange $others 0 19]"
+set high_nets {}
+foreach name $rerouted {
+  if {![eco_low_net [$block findNet $name]]} {
+    lappend high_nets $name
+  }
+}
+if {[llength $high_nets]} {
+  error "nets routed above $eco_top_layer: $high_nets"
+}
+puts "eco_metal: every rerouted net lies on $eco_bottom_layer to $eco_top_layer"
 set trunk_names [lmap net [trunk_nets] {$net getName}]
 foreach name $others {
   if {[lsearch -exact $trunk_names $name] >= 0} {
@@ -484,6 +588,30 @@ foreach object $released {
 # ----------------------------------------------------------------------
 # Database, DEF, netlist and GDS
 # ----------------------------------------------------------------------
+
+# Spares that the map used, for the spare report's revision mode. A
+# spare that the map connected without naming its role is listed too.
+foreach name [dict keys $spare_pins] {
+  if {![dict exists $spare_uses $name]} {
+    puts "eco_metal: spare $name connected without a role"
+    eco_use [$block findInst $name] "no role given"
+  }
+}
+set handle [open $eco_out/spares_used.txt w]
+puts $handle "# Spares used by $eco_map, written by the ECO stage"
+dict for {name record} $spare_uses {
+  puts $handle [format "use       %-28s %-18s %s" $name {*}$record]
+  if {[dict exists $spare_pins $name]} {
+    dict for {pin net} [dict get $spare_pins $name] {
+      puts $handle [format "pin       %-28s %-8s %s" $name $pin $net]
+    }
+  }
+}
+foreach bit $revision_flips {
+  puts $handle "revision  $bit 1"
+}
+close $handle
+puts "eco_metal: [dict size $spare_uses] spares used, [llength $revision_flips] revision bits set"
 
 write_db  $eco_out/eco_metal.odb
 write_def $eco_out/$design.def
