@@ -20,14 +20,97 @@ proc miss {check message} {
   dict incr ::miss_counts $check
 }
 
-set stage [setting_from_env SPARE_STAGE eco]
-if {![file exists $flow_out/$stage.odb]} {
-  fail "no database $flow_out/$stage.odb"
+set stage    [setting_from_env SPARE_STAGE eco]
+set database [setting_from_env SPARE_DB $flow_out/$stage.odb]
+if {![file exists $database]} {
+  fail "no database $database"
+}
+
+# ----------------------------------------------------------------------
+# Spare use file
+# ----------------------------------------------------------------------
+
+# A metal fix lists the spares that it used, the pins that it connected
+# and the revision bits that it raised. Without the file every spare must
+# be unused and every revision bit 0.
+set used_file [setting_from_env SPARE_USED ""]
+set used            [dict create]
+set used_pins       [dict create]
+set revision_values [dict create]
+if {$used_file ne ""} {
+  if {![file readable $used_file]} {
+    fail "no spare use file $used_file"
+  }
+  set handle [open $used_file r]
+  set lines [split [read $handle] \n]
+  close $handle
+  if {[lindex $lines end] eq ""} {
+    set lines [lrange $lines 0 end-1]
+  }
+  set number 0
+  foreach line $lines {
+    incr number
+    if {[string match #* $line]} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    set where "$used_file line $number"
+    switch -- [lindex $words 0] {
+      use {
+        if {[llength $words] < 4} {
+          fail "$where: use needs an instance, a master and a role: $line"
+        }
+        lassign $words -> name master
+        if {[dict exists $used $name]} {
+          fail "$where: $name is used twice"
+        }
+        dict set used $name [list $master [join [lrange $words 3 end]]]
+      }
+      pin {
+        if {[llength $words] != 4} {
+          fail "$where: pin needs an instance, a pin and a net: $line"
+        }
+        lassign $words -> name pin net
+        if {[dict exists $used_pins $name $pin]} {
+          fail "$where: pin $name $pin is listed twice"
+        }
+        dict set used_pins $name $pin $net
+      }
+      revision {
+        if {[llength $words] != 3} {
+          fail "$where: revision needs a bit and a value: $line"
+        }
+        lassign $words -> bit value
+        if {![regexp {^[0-7]$} $bit] || $value ni {0 1}} {
+          fail "$where: revision bit $bit value $value, expected a bit 0 to 7 and a value 0 or 1"
+        }
+        if {[dict exists $revision_values $bit]} {
+          fail "$where: revision bit $bit is listed twice"
+        }
+        dict set revision_values $bit $value
+      }
+      default {
+        fail "$where: not a use, pin, revision or comment line: $line"
+      }
+    }
+  }
+  foreach name [dict keys $used_pins] {
+    if {![dict exists $used $name]} {
+      fail "$used_file: pins of $name, which no use line names"
+    }
+  }
+  if {[dict size $used] == 0 && [dict size $revision_values] == 0} {
+    fail "$used_file lists no spare and no revision bit"
+  }
+}
+
+proc is_used {inst} {
+  return [dict exists $::used [$inst getName]]
 }
 
 if {[catch {
 
-read_db $flow_out/$stage.odb
+read_db $database
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -95,7 +178,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $islands] == 0} {
-  fail "no spare cells in $flow_out/$stage.odb"
+  fail "no spare cells in $database"
 }
 set islands [lsort $islands]
 
@@ -167,19 +250,37 @@ puts "and decap (sg13g2_decap_*) cells excluded."
 set coverage_limit 150.0
 set raster_step    2.5
 
-# Island centres, the mean of the cell centres
+# Island centres, the mean of the unused cell centres. An island whose
+# spares are all used no longer counts.
 set centers {}
+set covered {}
 foreach island $islands {
   set xs 0.0
   set ys 0.0
+  set cells 0
+  set spares 0
   foreach cell $island_cells($island) {
-    lassign [center [lindex $cell 0]] x y
+    lassign $cell inst role
+    if {[is_used $inst]} {
+      continue
+    }
+    lassign [center $inst] x y
     set xs [expr {$xs + $x}]
     set ys [expr {$ys + $y}]
+    incr cells
+    if {$role ni {tielow tiehigh}} {
+      incr spares
+    }
   }
-  set cells [llength $island_cells($island)]
+  if {$spares == 0} {
+    continue
+  }
   set island_center($island) [list [expr {$xs / $cells}] [expr {$ys / $cells}]]
   lappend centers [list $island {*}$island_center($island)]
+  lappend covered $island
+}
+if {[llength $centers] == 0} {
+  fail "no island with an unused spare"
 }
 
 # Standard-cell area: row pieces less the placement blockages
@@ -289,10 +390,14 @@ puts "2. Coverage"
 puts ""
 puts "The standard-cell area is every placement row less the placement blockages."
 puts "Each island centre is the mean of its cell centres."
+if {[dict size $used] > 0} {
+  puts "Only unused spares count here. The cells that the metal fix used are left"
+  puts "out of the centres, and an island with every spare used is left out."
+}
 puts ""
-set grid_count [llength [lsearch -all -regexp $islands {^g\d{3}$}]]
-puts [format "%-24s %d (%d grid, %d named)" islands [llength $islands] $grid_count \
-  [expr {[llength $islands] - $grid_count}]]
+set grid_count [llength [lsearch -all -regexp $covered {^g\d{3}$}]]
+puts [format "%-24s %d (%d grid, %d named)" islands [llength $covered] $grid_count \
+  [expr {[llength $covered] - $grid_count}]]
 puts [format "%-24s %d, %.1f um along rows, %.2f um across" samples $samples $raster_step [um $row_height]]
 puts [format "%-24s %.2f %.2f um" "farthest sample" [um [lindex $worst_point 0]] [um [lindex $worst_point 1]]]
 puts [format "%-24s %s at %.2f %.2f um" "nearest island" $worst_island \
@@ -318,6 +423,9 @@ puts "3. Spares beside the named units"
 puts ""
 puts "A spare counts for a unit when its centre lies within 100 um of the centre"
 puts "of any register of the unit. Spares of every island count."
+if {[dict size $used] > 0} {
+  puts "Only unused spares count, so the spares that the metal fix used are left out."
+}
 puts ""
 puts [format "%-8s %9s  %-20s %-8s %9s %6s %6s" unit registers "centroid (um)" island "to island" flops gates]
 foreach {unit clock patterns} $spare_units {
@@ -351,6 +459,9 @@ foreach {unit clock patterns} $spare_units {
   foreach island $islands {
     foreach cell $island_cells($island) {
       lassign $cell inst role
+      if {[is_used $inst]} {
+        continue
+      }
       if {$role eq "flop"} {
         set class flop
       } elseif {$role in $gate_kinds} {
@@ -406,6 +517,37 @@ puts [format "%-8s %9s  %-20s %-8s %9s %6d %6d" limit "" "" "" "" $unit_flops $u
 # pairs that repair added.
 proc is_link_cell {inst} {
   return [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Loads of a net other than scan inputs and scan_out ports, through
+# buffers and inverters. A path deeper than 20 cells counts as no load.
+proc functional_loads {net {depth 0}} {
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" && ![string match scan_out* [$bterm getName]]} {
+      lappend loads [$bterm getName]
+    }
+  }
+  if {$depth > 20} {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin in {SCD SCE}} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_link_cell $inst]} {
+      lappend loads "[$inst getName]/$pin"
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend loads {*}[functional_loads [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $loads
 }
 
 # SCD pins and ports reached from a net, each with its inversions
@@ -575,26 +717,42 @@ foreach island $islands {
     puts [format "%-22s %-20s %-20s %-8s %-5s %5s %11s" $name [net_name $d_net] [net_name $reset_net] \
       $root $tree $chain $position]
 
-    if {[island_tie [dict get $pins D] $island tielow] eq ""} {
-      miss flop "$name D is on [net_name $d_net], not a tie-low of island $island"
+    # A used flip-flop keeps the clock and scan rules of every pin that
+    # the fix did not list. Its D, RESET_B and Q are checked in section 6.
+    set listed {}
+    if {[is_used $inst]} {
+      set listed [expr {[dict exists $used_pins $name] ? [dict keys [dict get $used_pins $name]] : {}}]
+    } else {
+      if {[island_tie [dict get $pins D] $island tielow] eq ""} {
+        miss flop "$name D is on [net_name $d_net], not a tie-low of island $island"
+      }
+      if {[island_tie [dict get $pins RESET_B] $island tiehigh] eq ""} {
+        miss flop "$name RESET_B is on [net_name $reset_net], not a tie-high of island $island"
+      }
+      set q_net [[dict get $pins Q] getNet]
+      set loads [expr {$q_net eq "NULL" ? {} : [functional_loads $q_net]}]
+      if {[llength $loads] > 0} {
+        miss flop "$name Q drives functional loads ([join [lrange $loads 0 2] {, }])"
+      }
     }
-    if {[island_tie [dict get $pins RESET_B] $island tiehigh] eq ""} {
-      miss flop "$name RESET_B is on [net_name $reset_net], not a tie-high of island $island"
-    }
-    if {$root ne $expected_clock} {
-      miss flop "$name is clocked from '$root', expected $expected_clock"
-    }
-    if {$tree ne "yes"} {
-      miss flop "$name CLK net [net_name $clock_net] is not driven by a clock tree buffer"
+    if {"CLK" ni $listed} {
+      if {$root ne $expected_clock} {
+        miss flop "$name is clocked from '$root', expected $expected_clock"
+      }
+      if {$tree ne "yes"} {
+        miss flop "$name CLK net [net_name $clock_net] is not driven by a clock tree buffer"
+      }
     }
     set sce_net [[dict get $pins SCE] getNet]
-    if {$sce_net eq "NULL" || [buffered_port $sce_net] ne "scan_en"} {
+    if {"SCE" ni $listed && ($sce_net eq "NULL" || [buffered_port $sce_net] ne "scan_en")} {
       miss flop "$name SCE is on [net_name $sce_net], not the scan_en network"
     }
-    if {$chain eq "-"} {
-      miss flop "$name is on no scan chain"
-    } elseif {($expected_clock eq "reg_clk") != ($chain == $reg_chain)} {
-      miss flop "$name of clock $expected_clock is on scan chain $chain"
+    if {"SCD" ni $listed} {
+      if {$chain eq "-"} {
+        miss flop "$name is on no scan chain"
+      } elseif {($expected_clock eq "reg_clk") != ($chain == $reg_chain)} {
+        miss flop "$name of clock $expected_clock is on scan chain $chain"
+      }
     }
   }
 }
@@ -628,6 +786,9 @@ puts "output unconnected. Gates, tie cells and tie nets are dont_touch, and no t
 puts "net has more than $tie_group_size loads. A grid island holds $spare_grid_flops flip-flops and one copy"
 puts "of the gate mix, a named island $spare_unit_flops flip-flops and $spare_unit_copies copies, and each copy"
 puts "comes with $spare_diodes antenna diode."
+if {[dict size $used] > 0} {
+  puts "The spares that the metal fix used are checked in section 6 instead."
+}
 puts ""
 puts [format "%-8s %-5s %5s %5s %6s %4s %9s %6s" island kind flops gates diodes ties "max loads" misses]
 
@@ -672,6 +833,9 @@ foreach island $islands {
       }
       diode {
         lappend diodes $index
+        if {[is_used $inst]} {
+          continue
+        }
         foreach iterm [$inst getITerms] {
           if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
             miss gate "$name pin [[$iterm getMTerm] getName] is on [net_name [$iterm getNet]]"
@@ -684,13 +848,14 @@ foreach island $islands {
         set side [dict get {tielow low tiehigh high} $role]
         set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
         set net [expr {[llength $outputs] == 1 ? [[lindex $outputs 0] getNet] : "NULL"}]
-        if {$net eq "NULL" || [$net getName] ne "spare_${island}_$side$index"} {
+        set kept [expr {![is_used $inst]}]
+        if {$kept && ($net eq "NULL" || [$net getName] ne "spare_${island}_$side$index")} {
           miss tie "$name drives [net_name $net], expected spare_${island}_$side$index"
         }
         if {![$inst isDoNotTouch]} {
           miss tie "$name is not dont_touch"
         }
-        if {$net ne "NULL"} {
+        if {$kept && $net ne "NULL"} {
           if {![$net isDoNotTouch]} {
             miss tie "tie net [$net getName] is not dont_touch"
           }
@@ -705,6 +870,9 @@ foreach island $islands {
         lappend copies($role) $index
         if {![$inst isDoNotTouch]} {
           miss gate "$name is not dont_touch"
+        }
+        if {[is_used $inst]} {
+          continue
         }
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
@@ -820,6 +988,10 @@ puts ""
 puts "Revision ties. Each bit is driven by one tie cell of its pair, the synthesized"
 puts "one until a metal fix moves the net. The other cell is unconnected and lies"
 puts "within 10 um. Both cells and the driven net are dont_touch."
+if {[dict size $revision_values] > 0} {
+  puts "Bits listed in the spare use file ([join [lsort [dict keys $revision_values]] {, }]) take its values, and every"
+  puts "other bit must be 0."
+}
 puts ""
 puts [format "%-4s %-13s %-13s %-11s %-12s %5s %-40s %9s" bit driver opposite net load value "read register" "distance"]
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -855,6 +1027,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set driver [lindex $driving 0]
   set idle [expr {$driver eq $synthesized ? $opposite : $synthesized}]
   set value [expr {[[$driver getMaster] getName] eq "sg13g2_tiehi"}]
+  set expected_value [expr {[dict exists $revision_values $bit] ? [dict get $revision_values $bit] : 0}]
+  if {$value != $expected_value} {
+    miss revision "revision bit $bit is driven by [$driver getName] ([[$driver getMaster] getName]), expected value $expected_value"
+  }
   set net [[tie_output $driver] getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   set load_name "-"
@@ -898,6 +1074,159 @@ for {set bit 0} {$bit < 8} {incr bit} {
   }
 }
 
+# ----------------------------------------------------------------------
+# 6. Used spares
+# ----------------------------------------------------------------------
+
+# A tie net of a spare island, known by its name or its driver
+proc is_tie_net {net} {
+  if {[string match spare_* [$net getName]]} {
+    return 1
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [expr {[lindex [island_of [$driver getInst]] 1] in {tielow tiehigh}}]
+}
+
+if {[dict size $used] > 0} {
+  puts ""
+  puts "6. Spares used by the metal fix"
+  puts ""
+  puts [format "%-24s %s" "spare use file" $used_file]
+  puts [format "%-24s %d" "used spares listed" [dict size $used]]
+  puts ""
+  puts "Sections 2 and 3 count only the spares left unused. Sections 4 and 5 apply"
+  puts "their rules to the unused spares, and to a used flip-flop only on the clock"
+  puts "and scan pins that the file does not list."
+  puts ""
+
+  # Used and left by master and island
+  array set usage {}
+  foreach island $islands {
+    foreach cell $island_cells($island) {
+      lassign $cell inst role
+      set master [[$inst getMaster] getName]
+      set class [expr {$role in {tielow tiehigh} ? "tie" : "spare"}]
+      set group [expr {$role in {flop diode} ? $role : ($class eq "tie" ? "tie" : "gate")}]
+      set state [expr {[is_used $inst] ? "used" : "left"}]
+      foreach key [list $state,$master $state,$class $state,$island,$group $state,[island_kind $island],$group] {
+        incr usage($key)
+      }
+    }
+  }
+  proc usage_of {key} {
+    return [expr {[info exists ::usage($key)] ? $::usage($key) : 0}]
+  }
+
+  puts "Spares used and left by master:"
+  puts ""
+  puts [format "%-28s %8s %8s %8s" master used left total]
+  foreach class {spare tie} {
+    foreach master $master_order {
+      if {[count_of $class,$master,all] == 0} {
+        continue
+      }
+      puts [format "%-28s %8d %8d %8d" $master [usage_of used,$master] [usage_of left,$master] \
+        [count_of $class,$master,all]]
+    }
+    set label [dict get {spare "spare cells" tie "tie cells"} $class]
+    puts [format "%-28s %8d %8d %8d" $label [usage_of used,$class] [usage_of left,$class] [count_of $class,all]]
+    puts ""
+  }
+
+  puts "Spares used and left by island. Islands without a used cell are summed in"
+  puts "the last row."
+  puts ""
+  set groups {flop gate diode tie}
+  puts [format "%-16s%-29s%s" "" used left]
+  puts [format "%-8s %-5s  %6s %6s %6s %6s  %6s %6s %6s %6s" island kind flops gates diodes ties flops gates diodes ties]
+  set untouched [dict create grid {} named {}]
+  foreach island $islands {
+    set counts [lmap state {used left} {lmap group $groups {usage_of $state,$island,$group}}]
+    if {[tcl::mathop::+ {*}[lindex $counts 0]] == 0} {
+      dict lappend untouched [island_kind $island] $island
+      continue
+    }
+    puts [format "%-8s %-5s  %6d %6d %6d %6d  %6d %6d %6d %6d" $island [island_kind $island] {*}[join $counts]]
+  }
+  set others [concat {*}[dict values $untouched]]
+  set sums {}
+  foreach group $groups {
+    lappend sums [tcl::mathop::+ 0 {*}[lmap island $others {usage_of left,$island,$group}]]
+  }
+  puts [format "%-14s  %6d %6d %6d %6d  %6d %6d %6d %6d" "[llength $others] others" 0 0 0 0 {*}$sums]
+  puts ""
+
+  # Each used spare against the file
+  puts "Used spares. A listed pin must be on its listed net, no input but CLK, SCD and"
+  puts "SCE may stay on a tie net or open, and the output must drive a load other than"
+  puts "a scan input. The antenna diode has no output. Loads are counted through"
+  puts "buffers and inverters."
+  puts ""
+  puts [format "%-22s %-8s %-18s %-20s %5s  %s" instance island master "place (um)" loads role]
+  dict for {name entry} $used {
+    lassign $entry listed_master role
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      miss used "no instance $name"
+      continue
+    }
+    set parsed [island_of $inst]
+    if {$parsed eq ""} {
+      miss used "$name is not a spare cell"
+      continue
+    }
+    set island [lindex $parsed 0]
+    set master [[$inst getMaster] getName]
+    set loads {}
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr outputs
+        if {[$iterm getNet] ne "NULL"} {
+          lappend loads {*}[functional_loads [$iterm getNet]]
+        }
+      }
+    }
+    lassign [center $inst] x y
+    puts [format "%-22s %-8s %-18s %-20s %5s  %s" $name $island $master [format "%.2f %.2f" [um $x] [um $y]] \
+      [expr {$outputs ? [llength $loads] : "-"}] $role]
+
+    if {$master ne $listed_master} {
+      miss used "$name is $master, listed as $listed_master"
+    }
+    set pins [expr {[dict exists $used_pins $name] ? [dict get $used_pins $name] : {}}]
+    dict for {pin listed_net} $pins {
+      set iterm [$inst findITerm $pin]
+      set net [$block findNet $listed_net]
+      if {$iterm eq "NULL"} {
+        miss used "$name has no pin $pin"
+      } elseif {$net eq "NULL"} {
+        miss used "$name pin $pin is listed on $listed_net, which does not exist"
+      } elseif {[$iterm getNet] ne $net} {
+        miss used "$name pin $pin is on [net_name [$iterm getNet]], listed on $listed_net"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $pin in {CLK SCD SCE}} {
+        continue
+      }
+      if {$net eq "NULL"} {
+        miss used "$name input $pin is open"
+      } elseif {[is_tie_net $net] && !([dict exists $pins $pin] && [dict get $pins $pin] eq [$net getName])} {
+        miss used "$name input $pin is still on tie net [$net getName]"
+      }
+    }
+    if {$outputs > 0 && [llength $loads] == 0} {
+      miss used "$name output drives no load besides scan inputs"
+    }
+  }
+}
+
 } message]} {
   fail "error: $message"
 }
@@ -907,7 +1236,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
 # ----------------------------------------------------------------------
 
 puts ""
-puts "database: $flow_out/$stage.odb"
+puts "database: $database"
+if {$used_file ne ""} {
+  puts "spare use: $used_file"
+}
 if {[dict size $miss_counts] > 0} {
   set reasons [lmap {check total} $miss_counts {format "%s (%d)" $check $total}]
   puts "spare_report: FAIL [join $reasons {, }]"
