@@ -305,12 +305,13 @@ pin-table: $(VIEWS_DIR)/manifest.txt
 # ----------------------------------------------------------------------
 
 # A change after tape-out is a patch folder in eco/. Its patches are
-# applied to a copy of rtl/ and tb/, and its map reconnects spare cells
-# on the base's routed database. ECO_PATCH and ECO_NAME name another
-# patch folder and build folder.
+# applied to a copy of rtl/, tb/, model/ and the design descriptions, and
+# its map reconnects spare cells on the base's routed database. A folder
+# holds one map for each level (map_LEVEL.tcl), or map.tcl for
+# leine_acq8 alone. ECO_PATCH and ECO_NAME name another patch folder and
+# build folder.
 ECO_PATCH       ?= eco/trial
 ECO_NAME        ?= eco_trial
-ECO_LEVELS      := leine_acq8
 ECO_DIR         := $(BUILD)/$(ECO_NAME)
 ECO_SRC         := $(ECO_DIR)/src
 ECO_STAMP_DIR   := $(ECO_DIR)/stamp
@@ -318,33 +319,39 @@ ECO_DESIGN      := $(ECO_SRC)/design.json
 ECO_NETLIST     := $(ECO_DIR)/synth/leine_acq.v
 ECO_RTL_FILES   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_PATCHES     := $(sort $(wildcard $(ECO_PATCH)/*.patch))
-ECO_MAP         := $(ECO_PATCH)/map.tcl
+ECO_MAP         := $(firstword $(wildcard $(ECO_PATCH)/map_$(LEVEL).tcl) $(ECO_PATCH)/map.tcl)
+ECO_MAP_FILES   := $(sort $(wildcard $(ECO_PATCH)/*.tcl))
 ECO_BASE_DB     := $(FLOW_OUT)/$(FINISH_STAGE).odb
 ECO_EQUIV_DIR    = $(realpath build)/$(LEVEL)/$(ECO_NAME)/equiv
 ECO_SIGNOFF_DIR := build/signoff/$(patsubst eco_%,$(LEVEL)_%,$(ECO_NAME))
 ECO_CHECKS      := frozen,equiv,rtl,bench,gatesim,routing,antenna,drc,lvs,slack
+ECO_SOURCES     := $(RTL_FILES) tb/leine_acq_tb.sv $(sort $(wildcard model/*.py)) design.json $(DESIGN_leine_acq8)
 
-.PHONY: eco-level eco-trial eco-trial-signoff
+.PHONY: eco-level eco-patch eco-trial eco-trial-signoff
 
 eco-level:
-	@test -n "$(filter $(LEVEL),$(ECO_LEVELS))" || { echo "the ECO trial is built on $(ECO_LEVELS) only"; exit 1; }
-	@test -n "$(ECO_PATCHES)" -a -f $(ECO_MAP) || { echo "$(ECO_PATCH) holds no patch or no map.tcl"; exit 1; }
+	@test -f $(ECO_MAP) || { echo "$(ECO_PATCH) holds no map for $(LEVEL)"; exit 1; }
+	@test "$(notdir $(ECO_MAP))" != map.tcl -o "$(LEVEL)" = leine_acq8 || { echo "$(ECO_MAP) is for leine_acq8 only"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "$(ECO_PATCH) holds no patch"; exit 1; }
 
-$(eval $(call stamp,eco_source,$(RTL_FILES) tb/leine_acq_tb.sv $(DESIGN_$(LEVEL)) $(ECO_PATCHES),$(ECO_SRC),$(ECO_STAMP_DIR)))
+$(eval $(call stamp,eco_source,$(ECO_SOURCES) $(ECO_PATCHES),$(ECO_SRC),$(ECO_STAMP_DIR)))
 $(eval $(call stamp,eco_synth,$(ECO_DESIGN) $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl $(VIEW_LIBS),$(LANE_DEFINE),$(ECO_STAMP_DIR)))
-$(eval $(call stamp,eco_metal,$(ECO_BASE_DB) flow/eco_metal.tcl $(ECO_MAP) flow/merge_gds.py $(VIEW_DIR)/trunk_rule.tcl $(BACKEND_COMMON),$(ECO_DIR),$(ECO_STAMP_DIR)))
+$(eval $(call stamp,eco_metal,$(ECO_BASE_DB) flow/eco_metal.tcl $(ECO_MAP_FILES) flow/merge_gds.py $(VIEW_DIR)/trunk_rule.tcl $(BACKEND_COMMON),$(ECO_MAP),$(ECO_STAMP_DIR)))
 
-# The copy's design description names the patched sources and keeps
-# everything else of the level's own.
+# The copy's design description is the level's own, patched, with the
+# sources pointed at the copy.
 $(ECO_DESIGN): $(ECO_STAMP_DIR)/eco_source.md5
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/designs
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp $(DESIGN_leine_acq8) $(ECO_SRC)/designs/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $(DESIGN_$(LEVEL)) > $@
-	! grep -q '"rtl/\|"tb/' $@
+	sed -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' -e 's|"model/|"$(ECO_SRC)/model/|' \
+	  $(ECO_SRC)/$(DESIGN_$(LEVEL)) > $@.new
+	mv $@.new $@
+	! grep -q '"rtl/\|"tb/\|"model/' $@
 
 $(ECO_RTL_FILES): $(ECO_DESIGN)
 
@@ -356,17 +363,80 @@ $(ECO_NETLIST): $(ECO_STAMP_DIR)/eco_synth.md5
 $(ECO_DIR)/leine_acq.gds: $(ECO_STAMP_DIR)/eco_metal.md5 $(FLOW_OUT)/leine_acq.gds
 	ECO_BASE_DB=$(ECO_BASE_DB) ECO_MAP=$(ECO_MAP) ECO_OUT=$(ECO_DIR) \
 	  $(call run_layout_script,flow/eco_metal.tcl,$(ECO_DIR)/eco_metal.log)
-	grep -h "^eco_metal: \(touched net\|instances\)" $(ECO_DIR)/eco_metal.log
+	grep -h "^eco_metal: \(touched net\|instances\|every\|.* spares used\)" $(ECO_DIR)/eco_metal.log
 
-$(ECO_DIR)/leine_acq.def $(ECO_DIR)/leine_acq.v: $(ECO_DIR)/leine_acq.gds
+$(ECO_DIR)/leine_acq.def $(ECO_DIR)/leine_acq.v $(ECO_DIR)/eco_metal.odb $(ECO_DIR)/spares_used.txt: $(ECO_DIR)/leine_acq.gds
 
-# The patched layout's netlist, with its scan chains, against the patched RTL
-eco-trial: private RTL_FILES := $(ECO_RTL_FILES)
-eco-trial: eco-level $(ECO_NETLIST) $(ECO_DIR)/leine_acq.gds
+# The patched layout's netlist, with its scan chains, against the patched
+# RTL, run again when either changes
+$(eval $(call stamp,eco_equiv,$(ECO_DESIGN) $(ECO_RTL_FILES) $(ECO_DIR)/leine_acq.v,$(LANE_DEFINE),$(ECO_STAMP_DIR)))
+
+$(ECO_DIR)/equiv.log: private RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_DIR)/equiv.log: $(ECO_STAMP_DIR)/eco_equiv.md5
+	rm -f $@
 	$(call run_equivalence_scan,$(ECO_EQUIV_DIR),$(ECO_DIR)/leine_acq.v)
+	cp $(ECO_DIR)/equiv/equivalence.log $@
+
+eco-patch: eco-level $(ECO_NETLIST) $(ECO_DIR)/leine_acq.gds $(ECO_DIR)/equiv.log
+	grep -h "Verdict: EQUIVALENT" $(ECO_DIR)/equiv.log
+
+eco-trial: eco-patch
 
 eco-trial-signoff: eco-level $(ECO_NETLIST) $(ECO_DIR)/leine_acq.gds
 	signoff run signoff/$(LEVEL)_trial.toml -D trial=$(ECO_DIR) --only $(ECO_CHECKS) -j 4 --out $(ECO_SIGNOFF_DIR)
+
+# ----------------------------------------------------------------------
+# Revision 1
+# ----------------------------------------------------------------------
+
+# Revision 1 of each level is the channel mask patch on the level's
+# release 1.2 base. Its project checks run on the ECO stage's database
+# and DEF, with their outputs in the revision's own folder.
+REV1_PATCH   := eco/chmask
+REV1_DIR     := $(BUILD)/rev1
+REV1_CONFIG  := signoff/$(LEVEL)_rev1.toml
+REV1_SIGNOFF := build/signoff/$(LEVEL)_rev1
+REV1_MAKE     = $(MAKE) FLOW_OUT=$(REV1_DIR) STAMP_DIR=$(REV1_DIR)/stamp FINISH_STAGE=eco_metal NETCHECK_DIR=$(REV1_DIR)/netchecks
+
+LAYER_DIFF_TABLE_leine_acq  := runs/layer_diff.txt
+LAYER_DIFF_TABLE_leine_acq8 := runs/layer_diff_leine_acq8.txt
+REV1_SPARE_TABLE_leine_acq  := runs/spare_report_rev1.txt
+REV1_SPARE_TABLE_leine_acq8 := runs/spare_report_leine_acq8_rev1.txt
+ECO_LAYERS   := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+
+.PHONY: rev1 rev1-checks rev1-spare-report rev1-spare-table layer-diff rev1-views rev1-signoff
+
+# The revision's layout and its proof against the patched RTL
+rev1:
+	$(MAKE) eco-patch ECO_PATCH=$(REV1_PATCH) ECO_NAME=rev1
+
+rev1-spare-report: rev1
+	SPARE_DB=$(REV1_DIR)/eco_metal.odb SPARE_USED=$(REV1_DIR)/spares_used.txt \
+	  $(call run_layout_script,scripts/spare_report.tcl,$(REV1_DIR)/spare_report.txt)
+
+rev1-spare-table: rev1-spare-report
+	{ echo "Spare cell report of $(LEVEL) revision 1, generated by make rev1-spare-table LEVEL=$(LEVEL) (scripts/spare_report.tcl) from $(REV1_DIR)/eco_metal.odb and $(REV1_DIR)/spares_used.txt"; \
+	  echo; sed -n '/^1\. /,$$p' $(REV1_DIR)/spare_report.txt; } > $(REV1_SPARE_TABLE_$(LEVEL))
+	grep -q '^spare_report: PASS' $(REV1_SPARE_TABLE_$(LEVEL))
+
+# Every mask layer of the revision's GDS against the base's
+layer-diff: rev1
+	$(PYTHON_EXE) scripts/layer_diff.py --base $(FLOW_OUT)/leine_acq.gds --changed $(REV1_DIR)/leine_acq.gds \
+	  --top leine_acq --allow $(ECO_LAYERS) --report $(REV1_DIR)/layer_diff.txt
+	{ echo "Layer difference of $(LEVEL) revision 1 against its base, generated by make layer-diff LEVEL=$(LEVEL) (scripts/layer_diff.py)"; \
+	  echo; cat $(REV1_DIR)/layer_diff.txt; } > $(LAYER_DIFF_TABLE_$(LEVEL))
+
+# Trunks, clock tree, scan shift, reset values and spares of the revision
+rev1-checks: rev1
+	$(REV1_MAKE) trunk-report clock-report THREADS=$(THREADS)
+	$(REV1_MAKE) scan-sim x-sim NETCHECK_DESIGN=$(REV1_DIR)/leine_acq.def
+	$(MAKE) rev1-spare-report layer-diff THREADS=$(THREADS)
+
+rev1-views: rev1
+	$(REV1_MAKE) views views-check THREADS=$(THREADS)
+
+rev1-signoff: rev1
+	signoff run $(REV1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(REV1_SIGNOFF)
 
 # ----------------------------------------------------------------------
 # Checks
@@ -434,14 +504,20 @@ ci:
 
 # Every stage from an empty build, the whole sign-off run, then the
 # project's own checks of the routed design and its extraction.
+# Revision 1 follows on the same base: its ECO stage and proof, its own
+# checks, the whole sign-off run of its configuration, and its views.
+# SIGNOFF_FLAGS passes flags such as --release to both runs.
 signoff:
-	rm -rf $(STAMP_DIR) $(SYNTH_DIR) $(FLOW_OUT) $(SIGNOFF_DIR)
+	rm -rf $(STAMP_DIR) $(SYNTH_DIR) $(FLOW_OUT) $(SIGNOFF_DIR) $(REV1_DIR) $(REV1_SIGNOFF)
 	$(MAKE) view
 	$(MAKE) place finish THREADS=$(THREADS)
 	$(MAKE) trunk-report clock-report spare-report equiv-final THREADS=$(THREADS)
 	$(MAKE) def-check
 	$(MAKE) scan-sim x-sim NETCHECK_DESIGN=$(FLOW_OUT)/leine_acq.def
 	$(MAKE) route-check
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR); \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); \
 	  verdict=$$?; $(MAKE) aged-timing timing-record power-corners views views-check THREADS=$(THREADS) \
 	  && exit $$verdict
+	$(MAKE) rev1 rev1-checks THREADS=$(THREADS)
+	$(MAKE) rev1-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) rev1-views THREADS=$(THREADS)
