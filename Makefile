@@ -210,11 +210,9 @@ $(FLOW_OUT)/route.png: $(STAMP_DIR)/route_picture.md5
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
 	  > $(FLOW_OUT)/route_picture.log 2>&1 || { tail -20 $(FLOW_OUT)/route_picture.log; exit 1; }
 
-# The README's picture of the routed layout
-picture: $(FLOW_OUT)/leine_acq.def
-	FLOW_OUT=$(FLOW_OUT) PICTURE_DEF=$< PICTURE_PNG=$(PICTURE_$(LEVEL)) PICTURE_WIDTH=600 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
-	  > $(FLOW_OUT)/readme_picture.log 2>&1 || { tail -20 $(FLOW_OUT)/readme_picture.log; exit 1; }
+# The README's picture of the routed layout, with the spare cells marked
+picture: $(FLOW_OUT)/leine_acq.def $(FLOW_OUT)/leine_acq.gds
+	$(PYTHON_EXE) flow/spare_picture.py $(FLOW_OUT)/leine_acq.gds $(FLOW_OUT)/leine_acq.def $(PICTURE_$(LEVEL)) 600
 
 trunk-report: $(FLOW_OUT)/$(FINISH_STAGE).odb
 	TRUNK_STAGE=$(FINISH_STAGE) $(call run_layout_script,scripts/trunk_report.tcl,$(FLOW_OUT)/trunk_report.txt)
