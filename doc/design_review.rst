@@ -275,5 +275,67 @@ and power, the ID at revision 0, scan chains with spare flip-flops, the
 keys of frozen for a metal-only change, and a proof of the 1.2 netlist
 against the released one.
 
+5. Round 5, channel record mask
+===============================
+
+The channel record mask of release 1.3, revision 1 of both levels, was
+reviewed in one round against the change request, the 1.2 bases and the
+metal-only ECO stage. The findings are listed in the table below. Where a
+row names a make target, the run's result belongs in runs/rev1_1.3.rst.
+
+.. table:: Round 5
+
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | Case | Failing case                             | Severity | Fix, or reason for none                  | Covered by               |
+   +======+==========================================+==========+==========================================+==========================+
+   | F1   | A mask held in CTRL is cleared by every  | high     | CHMASK at the undefined address 0x09,    | Bench and gatesim runs   |
+   |      | CTRL write that software makes today,    |          | bits [3:0], reset by the register reset, | of the patched           |
+   |      | 0x3 for UPDATE and 0x0 then 0x1 around a |          | never refused and in force without       | testbench, which writes  |
+   |      | template load. A write of ones to the    |          | UPDATE. CTRL and every other register    | CTRL as the base one     |
+   |      | undefined CTRL bits, which is legal,     |          | keep their 1.2 definition.               | does with the mask set   |
+   |      | masks every channel. Software written    |          |                                          | (make rev1-signoff of    |
+   |      | for 1.2 then loses the mask, or every    |          |                                          | both levels)             |
+   |      | record.                                  |          |                                          |                          |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | F2   | The ECO stage routed a touched net on    | high     | The stage gives Metal2 to Metal4 to each | frozen with its layers   |
+   |      | every signal layer and checked no layer, |          | touched net alone, stops on a touched    | list (make rev1-signoff  |
+   |      | so a fix could change Via4 to TopMetal2, |          | net with base wiring above Metal4 and on | of both levels); make    |
+   |      | which carry the grid and the clock       |          | any rerouted net above it, and the maps  | layer-diff, in           |
+   |      | trunks, and frozen with base_layers      |          | tap only nets at or below Metal4. The    | runs/layer_diff.txt and  |
+   |      | would not see it. A tapped net with base |          | upper layers are listed under frozen     | runs/layer_diff_leine\_  |
+   |      | wire on Metal5 is rerouted whole.        |          | layers, and a report of the GDS names    | acq8.txt; the damaged    |
+   |      |                                          |          | every changed mask layer.                | copies of tests/faults/  |
+   |      |                                          |          |                                          | layer_diff_bad.py,       |
+   |      |                                          |          |                                          | which it must reject     |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | F3   | With d_ready low and four records        | medium   | A masked candidate behaves in every      | Bench run of the patched |
+   |      | waiting, a candidate of a masked channel |          | respect as one below threshold, with no  | testbench with the link  |
+   |      | can either wait for space, holding back  |          | record and no wait for space.            | stalled, four records    |
+   |      | the queue with IDLE at 0, or end at once |          | CANDIDATES, CLIPPED and the sticky flags | waiting and a masked     |
+   |      | with no record. IDLE, QUEUED and         |          | count it as without the mask, and        | channel (make            |
+   |      | RECORDS_WAITING differ between the two,  |          | records already queued or on the link    | rev1-signoff of both     |
+   |      | and the plan gave neither.               |          | are sent.                                | levels)                  |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | F4   | With the mask gated straight into record | medium   | cand_masked, a register of the peak      | Bench run of the patched |
+   |      | wanted, a register reset clears it and   |          | detector on the core reset, samples      | testbench with a         |
+   |      | reaches the record push in the same      |          | CHMASK[mask_channel] in every cycle, and | register reset during a  |
+   |      | cycle, one cycle ahead of the abort. A   |          | mask_channel is a copy of cand_channel   | masked candidate;        |
+   |      | masked candidate that drains in that     |          | that takes its next value. The mask of   | reset-value simulation   |
+   |      | cycle pushes its record, and the reset   |          | the cycle before decides an end.         | of the revision-1        |
+   |      | gains a one-cycle path into the queue    |          |                                          | netlist (make            |
+   |      | load. The base holds its threshold from  |          |                                          | rev1-checks, x-sim)      |
+   |      | the scan start against the same path.    |          |                                          |                          |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | F5   | The spare report fails every spare that  | medium   | A revision-1 mode of the spare report    | make signoff of each     |
+   |      | a fix uses, because it holds each spare  |          | checks each used spare against the       | level with make          |
+   |      | to its ties and an unloaded output. The  |          | stage's spares_used.txt and holds the    | rev1-spare-report; the   |
+   |      | ECO targets build leine_acq8 alone and   |          | unused ones to the base rules. One map   | mode on the map of       |
+   |      | copy neither model/ nor the design       |          | per level, sharing its procedures. make  | tests/faults/chmask\_    |
+   |      | descriptions, so leine_acq has no        |          | copies model/ and the design             | used_on_tie.patch,       |
+   |      | revision-1 build and no project check    |          | descriptions with rtl/ and tb/ and       | which leaves a used      |
+   |      | accepts one on either level.             |          | patches them.                            | spare on its tie and     |
+   |      |                                          |          |                                          | must fail                |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+
 A later change of the architecture is reviewed in the same way, and its
 findings are added here as a new round.

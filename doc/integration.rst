@@ -373,6 +373,42 @@ The release 1.2 trial of the stage, which flips one revision bit and
 rebuilds one configuration register bit on spares of ``leine_acq8``, is
 recorded in runs/eco_trial.rst. It was never released.
 
+8.1 Revision 1
+--------------
+
+Release 1.3 is revision 1 of both levels, a metal fix of the release 1.2
+base that adds a channel record mask (specification, section 18). A
+channel held by interference can flood the demodulators with false
+detections, and software can now stop the records of any of the four
+channels while the others go on. The register CHMASK at 0x09 holds one bit
+per channel, and a candidate of a masked channel ends as one below
+THRESHOLD, with no record and no wait for space in the record FIFO
+(interface document, section 7.6). Every other register, the ports, clocks, resets and budgets
+are those of release 1.2.
+
+Software tells a revision-1 part by ID[15:8] = 1, so ID reads 0x4C41_0106
+on ``leine_acq`` and 0x4C41_0108 on ``leine_acq8``. A part of revision 0
+reads 0 at 0x09 and ignores writes there, so one driver can run on both,
+but the mask acts only on revision 1.
+
+Revision 1 changes the masks of Metal1 to Metal4 and Via1 to Via3, Metal1
+for pin access only. Every other mask is that of the 1.2 base, Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 among them, which carry
+the power grid and the clock trunks. This is checked on the GDS files by
+the layer-difference report of each level (runs/layer_diff.txt and
+runs/layer_diff_leine_acq8.txt), which names every changed mask layer.
+
+The outline, pins and LEF of each level are those of its base, and
+sign-off holds the outline, pins and pin order to the base's routed DEF.
+The comparison of the revision-1 LEF with the base's is recorded in
+runs/rev1_1.3.rst, with the timing and power of both revision-1 layouts.
+
+The views of revision 1 are built by ``make rev1-views LEVEL=name`` into
+build/name/rev1/views, with their manifest and the check of their timing
+models against the netlist. They follow the table above. A chip that takes
+revision 1 takes the new views of the level that it carries and redoes
+its metal fill over the block.
+
 
 9. Not run
 ==========

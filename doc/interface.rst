@@ -193,7 +193,8 @@ their sequence numbers increase (modulo 2^18), with gaps for candidates that
 gave no record. The records wait in a FIFO of four entries.
 STATUS.RECORDS_WAITING gives the number of records not yet taken, including the
 one offered on ``d_data``. When the FIFO is full at the end of a candidate's
-grid scan, the candidate waits there, so no record is lost.
+grid scan, the candidate waits there, so no record is lost. A candidate of
+a channel masked by CHMASK does not wait (section 7.6).
 
 4.2 Record layout
 -----------------
@@ -293,6 +294,9 @@ The reset column gives the value after the reset named in the last column.
    Address       Name        Access  Reset value          Reset     Fields
    ============  ==========  ======  ===================  ========  =========================================================
    0x00          ID          RO      0x4C41_0000 + LANES  none      [31:16] 0x4C41, [15:8] REVISION, [3:0] LANES built
+                                     (revision 0),
+                                     0x4C41_0100 + LANES
+                                     (revision 1)
    0x01          CTRL        RW      0                    register  [0] ENABLE, [1] UPDATE
    0x02          STATUS      RO/W1C  see next table       see next  Status and sticky flags
    0x03          LANE_EN     RW      2^LANES - 1          register  [7:0] bit i enables built lane i
@@ -301,6 +305,7 @@ The reset column gives the value after the reset named in the last column.
    0x06          BIN_STEP    RW      0                    register  [23:0] bin step, 2^-24 turn a sample
    0x07          RATE_STEP   RW      0                    register  [23:0] rate step, 2^-24 turn a sample squared
    0x08          THRESHOLD   RW      0x7FFF_FFFF          register  [30:0] record threshold on the metric
+   0x09          CHMASK      RW      0                    register  [3:0] record mask, bit c for channel c. Revision 1 only
    0x10          CANDIDATES  RO      0                    core      [15:0] candidates completed, wraps
    0x11          RECORDS     RO      0                    core      [15:0] records taken on the detection link, wraps
    0x12          DISCARDS    RO      0                    core      [15:0] windows discarded by the loader, wraps
@@ -309,20 +314,33 @@ The reset column gives the value after the reset named in the last column.
    0x40 to 0x67  TEMPLATE    RW      0                    register  [7:0] reference I, [15:8] reference Q, signed
    ============  ==========  ======  ===================  ========  =========================================================
 
-ID reads 0x4C41_0008 with eight lanes built. REVISION is the metal
-revision of the layout. It is 0 in every full-mask release and is raised
-by one with each metal-only fix, which changes no other field, so software
-can tell the fixes apart. Its value is a constant of the layout and no
-reset changes it. Bits [7:4] read 0.
+REVISION is the metal revision of the layout. It is 0 in every full-mask
+release and is raised by one with each metal-only fix, which changes no
+other field, so software can tell the fixes apart. Its value is a constant
+of the layout and no reset changes it. Bits [7:4] read 0. The ID values of
+the two levels are given in the next table.
+
+.. table:: ID values
+
+   ==============  =====  ============  ============
+   Level           LANES  Revision 0    Revision 1
+   ==============  =====  ============  ============
+   ``leine_acq``   6      0x4C41_0006   0x4C41_0106
+   ``leine_acq8``  8      0x4C41_0008   0x4C41_0108
+   ==============  =====  ============  ============
+
+Revision 0 covers the layouts of releases 1.0 to 1.2, and revision 1 is
+release 1.3, which adds CHMASK (section 7.6). On a revision 0 part address
+0x09 is undefined, so it reads 0 and ignores writes.
 
 TEMPLATE entry k, for k from 0
 to 39, is at address 0x40 + k. The reset value of THRESHOLD is above the
 largest metric (0x7FFE_0002, section 8.4), so no record is sent until
 THRESHOLD is written.
 
-The fields of CTRL and STATUS are given in the next table.
+The fields of CTRL, STATUS and CHMASK are given in the next table.
 
-.. table:: CTRL and STATUS fields
+.. table:: CTRL, STATUS and CHMASK fields
 
    ========  =======  ================  =======  ==============  ==========================================================
    Register  Bits     Field             Access   Reset value     Meaning
@@ -337,6 +355,7 @@ The fields of CTRL and STATUS are given in the next table.
    STATUS    [5]      REFUSED_PENDING   W1C      0 (register)    A setting write was refused because UPDATE was pending
    STATUS    [10:8]   QUEUED            RO       0 (core)        Candidates queued, 0 to 4
    STATUS    [14:12]  RECORDS_WAITING   RO       0 (core)        Records not yet taken, 0 to 4
+   CHMASK    [3:0]    MASK              RW       0 (register)    Bit c at 1 stops the records of channel c (section 7.6)
    ========  =======  ================  =======  ==============  ==========================================================
 
 IDLE, QUEUED and RECORDS_WAITING show the state of the engine, and their
@@ -429,6 +448,75 @@ set in every cycle, so its mark stays clear until STATUS is read after the
 reset. A write replayed over a reset (section 10.4) can then never erase the
 record of that reset.
 
+7.6 Channel record mask
+-----------------------
+
+CHMASK (revision 1) stops the records of chosen channels while the others
+go on, for example of a channel held by interference whose false
+detections would flood the demodulators. Bit c belongs to channel tag c of
+the sample stream. CHMASK is not a setting and has no shadow. A write
+takes effect without UPDATE and is never refused, also while UPDATE is
+pending or a candidate runs, and a read returns the value in force. The
+mask has an address of its own, so that CTRL writes never change it. Such
+writes are frequent (UPDATE, ENABLE cleared and set around a template load,
+ones written to undefined CTRL bits) and would clear or set a mask held in
+CTRL.
+
+A candidate whose channel bit is set at its end behaves in every respect
+as one whose peak is below THRESHOLD. It sends no record and never waits
+for space in the record FIFO. Its window is still loaded, queued and
+searched in full, so a masked channel keeps its share of the engine's
+cycles, and only its records are dropped. Records already in the FIFO or
+offered on ``d_data`` are sent whatever the mask. The effect of a masked
+candidate on STATUS and the counters is given in the next table.
+
+.. table:: A masked candidate in STATUS and the counters
+
+   ================  ==================================================================
+   Item              Effect
+   ================  ==================================================================
+   IDLE              1 from the candidate's end after its grid scan and drain, also
+                     with the FIFO full
+   QUEUED            The next queued candidate may start after that end
+   RECORDS_WAITING   Not raised
+   RECORDS           Not counted, because no record is taken
+   CANDIDATES        Counted, as without the mask
+   CLIPPED           Counted when the candidate's clip flag is set, as without the mask
+   ABANDONED         Counted when a register reset abandons it, as without the mask
+   DISCARDS          Not affected
+   Sticky flags      As without the mask
+   ================  ==================================================================
+
+A candidate ends in the first ``clk`` cycle after its grid scan and drain
+in which either no record is wanted or its record can be pushed into the
+FIFO. The channel bit that decides is the CHMASK bit of the ``clk`` cycle
+before that end. A CHMASK write carried out in ``clk`` cycle W therefore
+decides every end in cycle W + 2 or later, and an end in cycle W + 1 still
+takes the old value. The write is carried out before its ``r_ack`` (section
+5.1), and the acknowledge needs more than two ``clk`` cycles to cross to
+``reg_clk``, so every end after ``r_ack`` takes the new value.
+
+With ``d_ready`` held at 0 and four records waiting, a candidate of an
+unmasked channel waits at the end of its scan, with IDLE at 0, and holds
+back the queue (section 11). A candidate of a masked channel ends at once,
+and the next may start. When the bit of a waiting candidate's channel is
+set, the candidate ends without its record by the rule above, and IDLE
+returns to 1.
+
+A register reset sets CHMASK to 0 at once and abandons the running
+candidate (section 10.1). The cleared bit reaches the candidate's end one
+``clk`` cycle later, no earlier than the abandon, so a masked candidate
+that the reset meets gives no record. A core reset keeps CHMASK and loses
+the running candidate, and the mask decides the ends of later candidates
+as before. After both resets CHMASK is 0.
+
+Software tells the revision from ID[15:8], which it reads once after a
+reset. At 1 CHMASK is present. At 0 the part is of revision 0, address
+0x09 reads 0 and ignores writes, and every candidate that reaches
+THRESHOLD gives a record whatever is written there. A CHMASK write does no
+harm on revision 0, so one driver can serve both revisions, provided that
+it does not count on the mask when ID[15:8] is 0.
+
 
 8. Search arithmetic
 ====================
@@ -491,7 +579,8 @@ After k = 39 every hypothesis has a sum A = AI + j AQ, and its metric is
 
 The peak is the hypothesis with the largest metric. When several have the
 largest metric, the one with the lowest h is the peak. A record is sent when
-m(peak) >= THRESHOLD, as a 31-bit unsigned comparison. Its fields are the
+m(peak) >= THRESHOLD, as a 31-bit unsigned comparison, and the candidate's
+channel is not masked by CHMASK (section 7.6). Its fields are the
 channel, t, b and r of the peak, the sequence number, the clip flag and
 m(peak) (section 4.2).
 
@@ -593,6 +682,8 @@ reset.
    +--------------------------+----------------------------------------+----------------------------------------+
    | CTRL, settings, TEMPLATE | Kept, shadow and active                | Reset values, shadow and active        |
    +--------------------------+----------------------------------------+----------------------------------------+
+   | CHMASK                   | Kept                                   | 0                                      |
+   +--------------------------+----------------------------------------+----------------------------------------+
    | UPDATE pending           | Kept. The copy is made when the core   | Cleared                                |
    |                          | leaves reset                           |                                        |
    +--------------------------+----------------------------------------+----------------------------------------+
@@ -650,8 +741,9 @@ The access of that request may also have taken effect before the reset, when
 the reset came between the access and ``r_ack``. A held request can
 therefore be carried out twice. This is harmless for every register:
 
-- a write of CTRL.ENABLE, a setting or a TEMPLATE entry sets a value that
-  depends only on the write, so the second execution leaves the same state;
+- a write of CTRL.ENABLE, a setting, CHMASK or a TEMPLATE entry sets a
+  value that depends only on the write, so the second execution leaves the
+  same state;
 - a second UPDATE request copies the same shadow values again;
 - a setting write refused once for a pending UPDATE and accepted on the
   second execution leaves the written value, with REFUSED_PENDING set as a
@@ -712,6 +804,11 @@ address or resource, or states that the order is free.
    | FIFO full at the end of a grid     | The candidate waits, still running (IDLE = 0), until a record is   |
    | scan                               | taken. No record is lost and the next candidate does not start.    |
    |                                    | Its buffer was released at the end of pass 39, so loading goes on. |
+   |                                    | A candidate of a masked channel does not wait (section 7.6).       |
+   +------------------------------------+--------------------------------------------------------------------+
+   | CHMASK write and a candidate's end | The end takes the CHMASK bit of the clk cycle before it, so an end |
+   |                                    | in the cycle after the write still takes the old value (section    |
+   |                                    | 7.6).                                                              |
    +------------------------------------+--------------------------------------------------------------------+
    | Record taken and record pushed in  | Both take place.                                                   |
    | one cycle                          |                                                                    |

@@ -618,6 +618,10 @@ moves the bit's net from one to the other (section 17). The 1.2 netlists
 differ from the released ones in their cells, and each was proved equal
 to its released netlist with REVISION at 0 (runs/netlist_1.2.rst).
 
+Release 1.3 changes no file in rtl/. Its channel record mask is a patch
+applied to a copy of the RTL and made in metal and vias on the 1.2 base
+of each level, as revision 1 (section 18).
+
 
 15. Sign-off
 ============
@@ -871,3 +875,303 @@ reports and the flow of release 1.2 (runs/release_1.2.rst).
    ==================================  ==============  ==============
 
 The last row gives flip-flops and gates.
+
+
+18. Channel record mask (revision 1)
+====================================
+
+Release 1.3 is revision 1 of both levels. A channel held by interference
+floods the demodulators with false detections, so software must be able
+to stop the records of any of the four channels without stopping the
+others, on parts already built. The change is therefore made in the metal
+and via masks alone, by the metal-only ECO stage on the release 1.2 base
+of each level. The register and what software sees are specified in the
+Leine-ACQ interface document, section 7.6. The 1.2 bases stay buildable
+and signed off as they are. rtl/, tb/ and flow/ keep the state of the
+base, and the change is the patch folder eco/chmask, which make applies to
+a copy (Metal-only ECO patches, section 1).
+
+18.1 Logic
+----------
+
+The patch adds the register CHMASK to ``cfg_regs`` at 0x09, an address
+that was undefined. It holds one bit per channel tag in bits [3:0], is
+reset to 0 by the register reset, is never refused and takes effect
+without UPDATE. Bits [31:4] read 0. CTRL and every other register keep
+their 1.2 definition. A mask in CTRL was ruled out, because every CTRL
+write would clear it, among them 0x3 for UPDATE and 0x0 and 0x1 around a
+template load, and a write of ones to the undefined CTRL bits, which is
+legal, would mask every channel.
+
+The peak detector gains two registers. ``mask_channel`` is a copy of
+``cand_channel`` that takes its next value and, like ``cand_channel``,
+has no reset. ``cand_masked`` samples ``CHMASK[mask_channel]`` in every
+cycle and is cleared by the core reset. A record is wanted when the peak
+reaches the candidate's threshold and ``cand_masked`` is 0. A masked
+candidate therefore ends as one whose peak is below threshold, with no
+record and no wait for space in the record FIFO. CANDIDATES, CLIPPED and
+the sticky flags count it as without the mask, and records already queued
+or on the link are sent. REVISION is 1, so ID reads 0x4C41_0106 on
+``leine_acq`` and 0x4C41_0108 on ``leine_acq8``.
+
+18.2 Deciding cycle
+-------------------
+
+The mask that decides a candidate's end is the CHMASK value of the cycle
+before that end, because it passes through ``cand_masked``. A write that
+``cfg_regs`` carries out in ``clk`` cycle W is seen by an end from cycle
+W + 2 on. The register reset clears CHMASK at once but reaches the record
+push only through ``cand_masked``, one clock later, so no path runs from
+the register reset to the push within one cycle. The base holds the
+threshold from the scan start for the same reason. In the RTL the abort
+of the register reset reaches the peak detector at that same clock edge,
+so a masked candidate that the reset meets gives no record. A reset
+asserted close to a clock edge could reach the two registers at different
+edges in the layout. That case has not been analysed.
+
+18.3 Place in the layouts
+-------------------------
+
+The patch folder holds one map for each level, and both share their
+queries and spare selection. A map finds every base cell and net by query
+and stops where the base differs from what it expects. The change is
+placed as follows:
+
+- the four mask flip-flops, the decode of 0x09 for write and read, and
+  the next-state multiplexers on spares of the ``cfg`` island and the
+  islands near it;
+- the read gates beside the bridge's read registers
+  ``u_reg_bridge.rdata_hold[3:0]``, whose next state is ORed with the mask
+  bit at address 0x09 during a valid access, where the base holds it at 0;
+- the 4-to-1 select by the channel, the ``mask_channel`` copy, the
+  ``cand_masked`` register and the gate on "record wanted" on spares of
+  the ``record`` island and the islands near it;
+- spare buffers on the four mask nets between the two groups, at points
+  at most 250 um apart on the line from each mask flip-flop to the
+  ``record`` island.
+
+The decode reuses base nets found by their logic function over the
+bridge's address, valid and write registers. These are the low address
+nibble equal to 9, which the base decodes for template word 9, the high
+nibble equal to 0, and the inverted write access. Each mask flip-flop and
+the write and read decodes drive their loads through a spare buf_4
+beside them. The
+gate on "record wanted" ANDs both OR terms of the comparison's last AND-OR
+cell with the inverted mask bit. That cell is ``remap27219``
+(sg13g2_a21oi_1) on ``leine_acq8`` and ``_130614_`` (sg13g2_a21o_2) on
+``leine_acq``, so the comparison's own output net, which reaches Metal5
+on ``leine_acq``, is not rerouted. The ``mask_channel`` flip-flops keep
+RESET_B on their island's tie-high. Revision bit 0 moves from its tie-low
+to its tie-high (section 17.2).
+
+The spares that the ECO stage took on ``leine_acq8`` are given in the
+next table, from the map's lines in the stage's log of ``make rev1``.
+Places are cell centres. Islands carry the names of their spares. ``cfg``,
+``record`` and ``reg`` are the named islands beside ``cfg_regs``, the
+record push and ``reg_port``, and the others are grid islands.
+
+.. table:: Spares used by revision 1 of leine_acq8
+
+   ============================  =====================  ==================  ========  =================
+   Role                          Spare cell             Master              Island    Place (um)
+   ============================  =====================  ==================  ========  =================
+   chmask address                spare_cfg_and2_1       sg13g2_and2_1       cfg       1690.80, 531.09
+   chmask access                 spare_cfg_and2_0       sg13g2_and2_1       cfg       1683.12, 527.31
+   chmask access drive           spare_cfg_buf4_1       sg13g2_buf_4        cfg       1697.76, 534.87
+   chmask address inverted       spare_cfg_inv1_0       sg13g2_inv_1        cfg       1710.48, 527.31
+   chmask write                  spare_cfg_nor2_1       sg13g2_nor2_1       cfg       1688.64, 531.09
+   chmask write drive            spare_cfg_buf4_0       sg13g2_buf_4        cfg       1680.48, 531.09
+   chmask[0] register            spare_cfg_flop_1       sg13g2_sdfrbpq_1    cfg       1704.24, 523.53
+   chmask[0] drive               spare_g023_buf4_0      sg13g2_buf_4        g023      1658.88, 470.61
+   chmask[0] next                spare_cfg_mux2_0       sg13g2_mux2_1       cfg       1707.36, 527.31
+   chmask[1] register            spare_cfg_flop_0       sg13g2_sdfrbpq_1    cfg       1693.20, 519.75
+   chmask[1] drive               spare_g038_buf4_0      sg13g2_buf_4        g038      1659.84, 659.61
+   chmask[1] next                spare_cfg_mux2_1       sg13g2_mux2_1       cfg       1681.44, 534.87
+   chmask[2] register            spare_cfg_flop_2       sg13g2_sdfrbpq_1    cfg       1687.44, 523.53
+   chmask[2] drive               spare_g024_buf4_0      sg13g2_buf_4        g024      1847.52, 474.39
+   chmask[2] next                spare_g023_mux2_0      sg13g2_mux2_1       g023      1684.80, 466.83
+   chmask[3] register            spare_g023_flop_0      sg13g2_sdfrbpq_1    g023      1665.84, 463.05
+   chmask[3] drive               spare_g008_buf4_0      sg13g2_buf_4        g008      1658.88, 289.17
+   chmask[3] next                spare_g022_mux2_0      sg13g2_mux2_1       g022      1489.92, 466.83
+   chmask[0] read                spare_reg_aoi21_0      sg13g2_a21oi_1      reg       1787.28, 285.39
+   chmask[0] read data           spare_reg_inv1_1       sg13g2_inv_1        reg       1773.84, 292.95
+   chmask[1] read                spare_g008_aoi21_0     sg13g2_a21oi_1      g008      1676.40, 285.39
+   chmask[1] read data           spare_g008_inv1_0      sg13g2_inv_1        g008      1690.32, 285.39
+   chmask[2] read                spare_g024_aoi21_0     sg13g2_a21oi_1      g024      1872.24, 466.83
+   chmask[2] read data           spare_g024_inv1_0      sg13g2_inv_1        g024      1884.72, 466.83
+   chmask[3] read                spare_reg_aoi21_1      sg13g2_a21oi_1      reg       1796.40, 289.17
+   chmask[3] read data           spare_reg_inv1_0       sg13g2_inv_1        reg       1798.32, 285.39
+   chmask[0] repeater 1          spare_g039_buf4_0      sg13g2_buf_4        g039      1852.80, 655.83
+   chmask[0] repeater 2          spare_g040_buf4_0      sg13g2_buf_4        g040      2048.16, 655.83
+   chmask[0] repeater 3          spare_g055_buf4_0      sg13g2_buf_4        g055      2048.16, 837.27
+   chmask[0] repeater 4          spare_g056_buf4_0      sg13g2_buf_4        g056      2243.52, 841.05
+   chmask[0] repeater 5          spare_g057_buf4_0      sg13g2_buf_4        g057      2438.40, 837.27
+   chmask[1] repeater 1          spare_g054_buf4_0      sg13g2_buf_4        g054      1853.28, 841.05
+   chmask[1] repeater 2          spare_g070_buf4_0      sg13g2_buf_4        g070      2045.28, 1018.71
+   chmask[1] repeater 3          spare_g041_buf4_0      sg13g2_buf_4        g041      2242.56, 655.83
+   chmask[1] repeater 4          spare_record_buf4_0    sg13g2_buf_4        record    2461.92, 905.31
+   chmask[2] repeater 1          spare_g025_buf4_0      sg13g2_buf_4        g025      2048.64, 470.61
+   chmask[2] repeater 2          spare_g026_buf4_0      sg13g2_buf_4        g026      2243.52, 470.61
+   chmask[2] repeater 3          spare_g042_buf4_0      sg13g2_buf_4        g042      2438.40, 655.83
+   chmask[2] repeater 4          spare_record_buf4_1    sg13g2_buf_4        record    2478.72, 909.09
+   chmask[3] repeater 1          spare_reg_buf4_1       sg13g2_buf_4        reg       1784.64, 296.73
+   chmask[3] repeater 2          spare_g009_buf4_0      sg13g2_buf_4        g009      1853.28, 289.17
+   chmask[3] repeater 3          spare_g010_buf4_0      sg13g2_buf_4        g010      2048.16, 289.17
+   chmask[3] repeater 4          spare_g071_buf4_0      sg13g2_buf_4        g071      2243.52, 1018.71
+   chmask[3] repeater 5          spare_g072_buf4_0      sg13g2_buf_4        g072      2437.92, 1018.71
+   mask_channel[0] register      spare_record_flop_3    sg13g2_sdfrbpq_1    record    2487.60, 897.75
+   mask_channel[1] register      spare_record_flop_0    sg13g2_sdfrbpq_1    record    2475.60, 893.97
+   mask select 0 1               spare_record_mux2_0    sg13g2_mux2_1       record    2489.28, 901.53
+   mask select 2 3               spare_record_mux2_1    sg13g2_mux2_1       record    2464.32, 909.09
+   mask select                   spare_g057_mux2_0      sg13g2_mux2_1       g057      2465.28, 833.49
+   cand_masked register          spare_record_flop_2    sg13g2_sdfrbpq_1    record    2470.32, 897.75
+   cand_masked inverted          spare_record_inv1_0    sg13g2_inv_1        record    2492.40, 901.53
+   record wanted A1              spare_g057_and2_0      sg13g2_and2_1       g057      2440.08, 833.49
+   record wanted B1              spare_g056_and2_0      sg13g2_and2_1       g056      2245.20, 833.49
+   ============================  =====================  ==================  ========  =================
+
+The spares that the ECO stage took on ``leine_acq`` are given in the next
+table, from the same source.
+
+.. table:: Spares used by revision 1 of leine_acq
+
+   ============================  =====================  ==================  ========  =================
+   Role                          Spare cell             Master              Island    Place (um)
+   ============================  =====================  ==================  ========  =================
+   chmask address                spare_cfg_and2_1       sg13g2_and2_1       cfg       2359.92, 429.03
+   chmask access                 spare_cfg_and2_0       sg13g2_and2_1       cfg       2346.96, 425.25
+   chmask access drive           spare_cfg_buf4_1       sg13g2_buf_4        cfg       2364.00, 432.81
+   chmask address inverted       spare_cfg_inv1_0       sg13g2_inv_1        cfg       2376.72, 425.25
+   chmask write                  spare_cfg_nor2_1       sg13g2_nor2_1       cfg       2356.80, 429.03
+   chmask write drive            spare_cfg_buf4_0       sg13g2_buf_4        cfg       2348.16, 429.03
+   chmask[0] register            spare_cfg_flop_2       sg13g2_sdfrbpq_1    cfg       2350.32, 417.69
+   chmask[0] drive               spare_g029_buf4_0      sg13g2_buf_4        g029      2294.40, 500.85
+   chmask[0] next                spare_cfg_mux2_1       sg13g2_mux2_1       cfg       2348.64, 432.81
+   chmask[1] register            spare_g015_flop_1      sg13g2_sdfrbpq_1    g015      2320.56, 296.73
+   chmask[1] drive               spare_g015_buf4_0      sg13g2_buf_4        g015      2293.44, 308.07
+   chmask[1] next                spare_g015_mux2_0      sg13g2_mux2_1       g015      2322.24, 300.51
+   chmask[2] register            spare_g015_flop_0      sg13g2_sdfrbpq_1    g015      2303.76, 296.73
+   chmask[2] drive               spare_g016_buf4_0      sg13g2_buf_4        g016      2494.08, 304.29
+   chmask[2] next                spare_g014_mux2_0      sg13g2_mux2_1       g014      2122.56, 300.51
+   chmask[3] register            spare_g030_flop_0      sg13g2_sdfrbpq_1    g030      2503.44, 493.29
+   chmask[3] drive               spare_g030_buf4_0      sg13g2_buf_4        g030      2496.48, 500.85
+   chmask[3] next                spare_g030_mux2_0      sg13g2_mux2_1       g030      2521.44, 497.07
+   chmask[0] read                spare_g015_aoi21_0     sg13g2_a21oi_1      g015      2312.88, 300.51
+   chmask[0] read data           spare_g015_inv1_0      sg13g2_inv_1        g015      2325.84, 300.51
+   chmask[1] read                spare_g014_aoi21_0     sg13g2_a21oi_1      g014      2113.20, 300.51
+   chmask[1] read data           spare_g014_inv1_0      sg13g2_inv_1        g014      2126.16, 300.51
+   chmask[2] read                spare_cfg_aoi21_0      sg13g2_a21oi_1      cfg       2365.20, 425.25
+   chmask[2] read data           spare_cfg_inv1_1       sg13g2_inv_1        cfg       2352.24, 432.81
+   chmask[3] read                spare_cfg_aoi21_1      sg13g2_a21oi_1      cfg       2375.76, 429.03
+   chmask[3] read data           spare_g029_inv1_0      sg13g2_inv_1        g029      2325.84, 497.07
+   chmask[0] repeater 1          spare_g055_buf4_0      sg13g2_buf_4        g055      2493.60, 886.41
+   chmask[0] repeater 2          spare_record_buf4_0    sg13g2_buf_4        record    2584.80, 886.41
+   chmask[1] repeater 1          spare_g028_buf4_0      sg13g2_buf_4        g028      2096.16, 500.85
+   chmask[1] repeater 2          spare_g031_buf4_0      sg13g2_buf_4        g031      2692.32, 500.85
+   chmask[1] repeater 3          spare_record_buf4_1    sg13g2_buf_4        record    2601.12, 893.97
+   chmask[2] repeater 1          spare_g017_buf4_0      sg13g2_buf_4        g017      2693.28, 304.29
+   chmask[2] repeater 2          spare_g056_buf4_0      sg13g2_buf_4        g056      2697.12, 886.41
+   chmask[3] repeater 1          spare_g054_buf4_0      sg13g2_buf_4        g054      2292.00, 890.19
+   mask_channel[0] register      spare_record_flop_3    sg13g2_sdfrbpq_1    record    2608.56, 878.85
+   mask_channel[1] register      spare_record_flop_0    sg13g2_sdfrbpq_1    record    2595.60, 875.07
+   mask select 0 1               spare_record_mux2_0    sg13g2_mux2_1       record    2612.64, 882.63
+   mask select 2 3               spare_record_mux2_1    sg13g2_mux2_1       record    2582.40, 890.19
+   mask select                   spare_g055_mux2_0      sg13g2_mux2_1       g055      2522.88, 882.63
+   cand_masked register          spare_record_flop_1    sg13g2_sdfrbpq_1    record    2614.32, 875.07
+   cand_masked inverted          spare_record_inv1_0    sg13g2_inv_1        record    2616.24, 882.63
+   record wanted A1              spare_g054_and2_0      sg13g2_and2_1       g054      2297.04, 882.63
+   record wanted B1              spare_g053_and2_0      sg13g2_and2_1       g053      2094.96, 882.63
+   ============================  =====================  ==================  ========  =================
+
+The next table sums the use of both levels, with the stage's counts from
+the same logs.
+
+.. table:: ECO stage of revision 1
+
+   ==================================  ==============  ==============
+   Figure                              leine_acq       leine_acq8
+   ==================================  ==============  ==============
+   Spares used                         43              53
+   In cfg, record, reg islands         11, 8, 0        11, 8, 5
+   In grid islands                     24              29
+   Repeaters on the mask nets          8               18
+   Revision bits raised                1               1
+   Touched nets                        98              119
+   Rerouted nets (untouched)           104 (6)         122 (3)
+   Router and antenna violations       0               0
+   Cells added, removed or moved       0               0
+   ==================================  ==============  ==============
+
+The mask nets run about 1.2 mm on ``leine_acq8`` and 0.5 to 0.9 mm on
+``leine_acq``. A spare is taken nearest to its point, which is not always
+near, because repeaters must be buf_4 cells and the bank rows hold no
+island. A repeater lies up to 358.7 um from its point on ``leine_acq8``
+and up to 455.3 um on ``leine_acq``, and the two gates on "record wanted" lie 82.3 and 150.4 um
+(``leine_acq8``) and 55.3 and 169.5 um (``leine_acq``) from the comparison
+cell, which lengthens the nets of its two OR terms. Their timing is judged
+by the sign-off run of each revision.
+
+18.4 Mask layers
+----------------
+
+Revision 1 changes the masks of Metal1, Via1, Metal2, Via2, Metal3, Via3
+and Metal4, with Metal1 for pin access only. Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 carry the power grid and the clock trunks
+and keep the masks of the base, as do all base layers. The limit is held
+and checked at the points given in the next table.
+
+.. table:: Checks of the mask layers
+
+   ==============================  ====================================================
+   Check                           Rule
+   ==============================  ====================================================
+   Map                             Taps only nets and spares whose base wiring lies at
+                                   or below Metal4
+   ECO stage, before routing       Stops on a touched net with base wiring above Metal4
+   ECO stage, routing              Gives Metal2 to Metal4 to each touched net alone
+   ECO stage, after routing        Stops on any rerouted net above Metal4
+   Sign-off, frozen                Base layers, pins, pin order and outline as the
+                                   base's routed DEF, and the frozen layers of the
+                                   revision's configuration
+   Layer-difference report         Names every changed mask layer and fails on one
+                                   outside Metal1 to Metal4 and Via1 to Via3
+   ==============================  ====================================================
+
+The routing range is set on each touched net rather than for the session.
+As the session's range it made the detailed router route every net with
+wire above Metal4 again. The frozen layers are listed under ``[frozen]
+layers`` of signoff/leine_acq_rev1.toml and signoff/leine_acq8_rev1.toml.
+The layer-difference report (scripts/layer_diff.py, ``make layer-diff``)
+compares the revision's GDS with the base's cell by cell. Its copies for
+the record are runs/layer_diff.txt and runs/layer_diff_leine_acq8.txt.
+
+18.5 Build and checks
+---------------------
+
+Revision 1 is built and checked by the targets below. Each takes
+``LEVEL``. Their outputs go to build/LEVEL/rev1, and those of the
+sign-off run to build/signoff/LEVEL_rev1.
+
+.. table:: Targets of revision 1
+
+   ==========================  ===========================================================
+   Target                      Action
+   ==========================  ===========================================================
+   ``make rev1``               Copy and patch, synthesis, ECO stage on the base's final
+                               database, and the proof of the ECO netlist with its scan
+                               chains against the patched RTL
+   ``make rev1-checks``        Trunk and clock reports on the revision's database, scan
+                               shift and reset-value simulations on its DEF, the spare
+                               report in its revision-1 mode and the layer-difference report
+   ``make rev1-signoff``       The whole sign-off run of signoff/LEVEL_rev1.toml
+   ``make layer-diff``         The layer-difference report alone
+   ``make rev1-views``         Hand-off views and their check, in build/LEVEL/rev1/views
+   ``make signoff``            The base from a clean build, then ``rev1``,
+                               ``rev1-checks``, ``rev1-signoff`` and ``rev1-views``
+   ==========================  ===========================================================
+
+The spare report in its revision-1 mode (``make rev1-spare-report``)
+checks each used spare against the stage's list of used spares and holds
+the unused ones to the rules of section 17.1. The timing, power and
+sign-off results of both revision-1 layouts and the comparison of their
+LEF with the base's are recorded in runs/rev1_1.3.rst. No timing or power figure of revision 1 is given here.
