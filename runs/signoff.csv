@@ -30,3 +30,34 @@ leine_acq8,setup_slack_ns,0.220075
 leine_acq8,synth_cells,108086
 leine_acq8,timed_endpoints,56862
 leine_acq8,wire_length_um,6.90051e+06
+leine_acq8_rev1,bench_candidate_cycles,21039
+leine_acq8_rev1,bench_lanes,8
+leine_acq8_rev1,cell_area_um2,1.92284e+06
+leine_acq8_rev1,core_area_um2,3.99222e+06
+leine_acq8_rev1,die_area_um2,5.46964e+06
+leine_acq8_rev1,excepted_endpoints,3450
+leine_acq8_rev1,exceptions,14
+leine_acq8_rev1,hold_slack_ns,0.072218
+leine_acq8_rev1,max_delays_ns,48
+leine_acq8_rev1,period_ns,8
+leine_acq8_rev1,power_mw,193.283
+leine_acq8_rev1,setup_slack_ns,0.220147
+leine_acq8_rev1,synth_cells,107699
+leine_acq8_rev1,timed_endpoints,56886
+leine_acq8_rev1,wire_length_um,6.91288e+06
+leine_acq_rev1,bench_candidate_cycles,28079
+leine_acq_rev1,bench_lanes,6
+leine_acq_rev1,cell_area_um2,1.59134e+06
+leine_acq_rev1,core_area_um2,4.8664e+06
+leine_acq_rev1,die_area_um2,4.98885e+06
+leine_acq_rev1,excepted_endpoints,3334
+leine_acq_rev1,exceptions,14
+leine_acq_rev1,hold_slack_ns,0.07044
+leine_acq_rev1,lane_cycles,168474
+leine_acq_rev1,max_delays_ns,48
+leine_acq_rev1,period_ns,8
+leine_acq_rev1,power_mw,145.801
+leine_acq_rev1,setup_slack_ns,0.164039
+leine_acq_rev1,synth_cells,87631
+leine_acq_rev1,timed_endpoints,48774
+leine_acq_rev1,wire_length_um,4.74517e+06
