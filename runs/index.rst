@@ -66,6 +66,15 @@ figure. The record of each run is named in the last column.
    50   00faf30     8      release    +0.220    0          +0.072    -          0     -           release_1.2.rst
    51   00faf30     6      release    +0.164    0          +0.071    -          0     -           release_1.2.rst
    52   b7f9abc     8      ECO trial  +0.220    0          +0.072    -          0     -           eco_trial.rst
+   53   -           8      rev1 ECO   -         -          -         -          -     -           rev1_1.3.rst
+   54   -           8      rev1 ECO   -         -          -         -          -     -           rev1_1.3.rst
+   55   -           8      rev1 ECO   -         -          -         -          4264  -           rev1_1.3.rst
+   56   -           8      rev1 ECO   -         -          -         -          0     -           rev1_1.3.rst
+   57   -           6, 8   rev1 ECO   +0.164    0          +0.070    -          0     -           rev1_1.3.rst
+   58   -           6, 8   rev1 ECO   +0.164    0          +0.070    -          0     -           rev1_1.3.rst
+   59   a3360fa     6, 8   rev1 ECO   +0.164    0          +0.070    -          0     -           rev1_1.3.rst
+   60   a3360fa     8      sign-off   +0.220    0          +0.072    -          0     -           rev1_1.3.rst
+   61   a3360fa     6      sign-off   +0.164    0          +0.070    -          0     -           rev1_1.3.rst
    ===  ==========  =====  =========  ========  =========  ========  =========  ====  ==========  ======================
 
 Area is the placed design area (standard cells and macros), from the layout
@@ -111,3 +120,11 @@ netlist_1.2.rst.
 Runs 48 to 51 are release 1.2 from a clean clone (make signoff and the
 release run of each level), and run 52 the sign-off checks of the
 metal-only ECO trial on the derivative's base.
+
+Runs 53 to 59 are the ECO stage of revision 1 (eco/chmask) on the 1.2
+bases, with the stage's router violations in the DRC column; runs 53 to
+58 were not kept, and the slack of runs 57 to 59 is that of
+``signoff --only slack,electrical`` on the six-lane level (the
+derivative read +0.220 and +0.072 ns). Runs 60 and 61 are the whole
+sign-off runs of revision 1 with --record. All are described in
+rev1_1.3.rst.
