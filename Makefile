@@ -402,7 +402,7 @@ REV1_SPARE_TABLE_leine_acq  := runs/spare_report_rev1.txt
 REV1_SPARE_TABLE_leine_acq8 := runs/spare_report_leine_acq8_rev1.txt
 ECO_LAYERS   := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
 
-.PHONY: rev1 rev1-checks rev1-spare-report rev1-spare-table layer-diff rev1-views rev1-signoff
+.PHONY: rev1 rev1-checks rev1-spare-report rev1-spare-table layer-diff rev1-def-check rev1-views rev1-signoff
 
 # The revision's layout and its proof against the patched RTL
 rev1:
@@ -439,6 +439,10 @@ rev1-checks: rev1
 	$(REV1_MAKE) trunk-report clock-report THREADS=$(THREADS)
 	$(REV1_MAKE) scan-sim x-sim NETCHECK_DESIGN=$(REV1_DIR)/leine_acq.def
 	$(MAKE) rev1-spare-report layer-diff THREADS=$(THREADS)
+
+# The revision's routed DEF against that of release 1.3, by its SHA-256
+rev1-def-check: rev1
+	cd $(REV1_DIR) && sha256sum --strict -c $(CURDIR)/runs/$(LEVEL)_1.3_rev1_def.sha256
 
 rev1-views: rev1
 	$(REV1_MAKE) views views-check THREADS=$(THREADS)

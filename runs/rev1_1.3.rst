@@ -74,7 +74,11 @@ from ``build/LEVEL/rev1/eco_metal.log``.
 
 The untouched nets that the router moved to make way are signal nets, and
 on ``leine_acq`` one clock leaf net, ``clknet_leaf_188_clk``. None is a
-trunk net, and all stay at or below Metal4.
+trunk net, and all stay at or below Metal4. A clean clone of the release
+commit rebuilt both revision-1 DEFs byte for byte, and
+``make rev1-def-check`` holds them to runs/leine_acq_1.3_rev1_def.sha256
+and runs/leine_acq8_1.3_rev1_def.sha256 (it failed on a sum with one
+digit changed).
 
 
 3. Proofs
@@ -288,8 +292,6 @@ The items below were not run, or stay open.
   edges, was not analysed on the layout.
 - The worst data transition of revision 1 of ``leine_acq`` is 0.764 ns,
   36 ps under the 0.8 ns limit.
-- The stage's statement that it writes the same DEF again on the same
-  base was shown for the trial of release 1.2, not for revision 1.
 - The mutant survivor of the patch is argued by reading, not proved.
 - Structure, crossings, electrical and power ran in the whole sign-off
   runs, and ATPG was not run, as for the base.

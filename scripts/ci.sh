@@ -68,6 +68,7 @@ for level in leine_acq leine_acq8; do
   step "$level.rev1" make rev1 LEVEL=$level THREADS="$THREADS"
   step "$level.rev1_spares" make rev1-spare-report LEVEL=$level THREADS="$THREADS"
   step "$level.rev1_layers" make layer-diff LEVEL=$level
+  step "$level.rev1_def" make rev1-def-check LEVEL=$level
 done
 
 step layer_diff_faults "${PYTHON_EXE:-/opt/eda/bin/python3}" tests/faults/layer_diff_bad.py --base build/leine_acq/flow/leine_acq.gds
