@@ -75,6 +75,10 @@ figure. The record of each run is named in the last column.
    59   a3360fa     6, 8   rev1 ECO   +0.164    0          +0.070    -          0     -           rev1_1.3.rst
    60   a3360fa     8      sign-off   +0.220    0          +0.072    -          0     -           rev1_1.3.rst
    61   a3360fa     6      sign-off   +0.164    0          +0.070    -          0     -           rev1_1.3.rst
+   62   240d694     8      release    +0.220    0          +0.072    -          0     -           release_1.3.rst
+   63   240d694     6      release    +0.164    0          +0.070    -          0     -           release_1.3.rst
+   64   240d694     8      release    +0.220    0          +0.072    -          0     -           release_1.3.rst
+   65   240d694     6      release    +0.164    0          +0.071    -          0     -           release_1.3.rst
    ===  ==========  =====  =========  ========  =========  ========  =========  ====  ==========  ======================
 
 Area is the placed design area (standard cells and macros), from the layout
@@ -128,3 +132,6 @@ bases, with the stage's router violations in the DRC column; runs 53 to
 derivative read +0.220 and +0.072 ns). Runs 60 and 61 are the whole
 sign-off runs of revision 1 with --record. All are described in
 rev1_1.3.rst.
+
+Runs 62 and 63 are the release runs of revision 1 and runs 64 and 65
+those of the 1.2 bases, all from a clean clone of release 1.3.

@@ -12,112 +12,125 @@ clock trunks). The block comes as two levels of module `leine_acq`:
 
 ![Routed layout of leine_acq8](doc/images/leine_acq8_routed.png)
 
-This is release 1.2 of the block. It prepares both levels for metal-only
-fixes after tape-out. Each level carries spare cell islands over its whole
-standard-cell area, with larger islands beside `cfg_regs`, the record push
-and `reg_port`, and ID bits [15:8] read a metal-programmable `REVISION`,
-0 in this release, so the ID is unchanged. Each revision bit has a tie-low
-and a tie-high in the base, and a fix flips a bit in metal and vias. A fix
-is a patch folder in `eco/`, applied by make to a copy of `rtl/` and `tb/`
-and mapped onto named spares by the metal-only ECO stage
-(`flow/eco_metal.tcl`), which stops on any instance added, removed or
-moved. `rtl/`, `tb/` and `flow/` keep the base's state, and
-`make def-check` holds each level's routed DEF to its release SHA-256.
-Function, ports, outlines, clocks and limits are those of release 1.1.
+This is release 1.3 of the block: revision 1 of both levels, a metal fix
+of the release 1.2 layouts that lets software stop the records of any of
+the four channels. `CHMASK` at address 0x09 holds one bit per channel tag,
+and a candidate of a masked channel ends as one below threshold, with no
+record and no wait for queue space (`doc/interface.rst`, section 7.6).
+ID reads 0x4C41_0106 on `leine_acq` and 0x4C41_0108 on `leine_acq8`.
+Only the masks of Metal1 to Metal4 and Via1 to Via3 change, and every cell
+of the base keeps its master and place.
 
-Release 1.2 is commit `00faf30`. From a clean clone of it, `make signoff`
-gave `SIGNOFF PASS` with every project check passing at both levels, and
-`signoff run signoff/LEVEL.toml --release` gave `SIGNOFF PASS leine_acq8:
-30 passed` and `SIGNOFF PASS leine_acq: 30 passed`
-(`runs/release_1.2.rst`). Later commits hold only its records and
-documents. The
-figures below come from the release layouts (commit `b7f9abc` for
-`leine_acq8` and `69fcee1` for `leine_acq`, whose layout that commit
-leaves unchanged; runs 41 to 47 of `runs/index.rst`), which rebuild to the
-DEF hashes in
-`runs/leine_acq_1.2_def.sha256` and `runs/leine_acq8_1.2_def.sha256`.
-`signoff/pending` is empty.
+The change is the patch folder `eco/chmask` (`eco/README.rst`): patches of
+the RTL and testbench that make applies to a copy, and one map per level
+that the metal-only ECO stage (`flow/eco_metal.tcl`) applies to the
+level's 1.2 database, which make rebuilds from `rtl/` and `flow/` and
+holds to its 1.2 DEF SHA-256. `make rev1 LEVEL=...` builds revision 1 and
+proves its netlist equal to the patched RTL, and its sign-off
+configuration is `signoff/LEVEL_rev1.toml`, whose `[frozen]` table holds
+the cells, pins, outline and the layers Via4 to TopMetal2 to the base.
+`rtl/`, `tb/` and `flow/` keep the state of the 1.2 base, which stays
+buildable and signed off, and `make signoff LEVEL=...` builds and checks
+the base and then revision 1. The picture above marks the spare cells
+(red) of the derivative's 1.2 base, and `doc/images/leine_acq_routed.png`
+those of the six-lane level.
 
-The trial of the ECO stage (`eco/trial`, `make eco-trial LEVEL=leine_acq8`,
-never released) flips revision bit 0 and rebuilds one live `cfg_regs`
-register bit on spares of `leine_acq8`, and is checked by its own sign-off
-configuration, `signoff/leine_acq8_trial.toml` (`runs/eco_trial.rst`).
+Release 1.3 is commit `240d694`; later commits hold records, documents
+and the check of the revision-1 DEFs against their SHA-256. From a clean
+clone of it, both bases rebuilt to their 1.2 DEF sums, both revisions to
+the same DEFs as in the work tree (`runs/LEVEL_1.3_rev1_def.sha256`), and
+`signoff run signoff/LEVEL_rev1.toml --release` gave `SIGNOFF PASS
+leine_acq8_rev1: 31 passed` and `SIGNOFF PASS leine_acq_rev1: 31 passed`.
+The clone also gave `SIGNOFF PASS leine_acq8: 30 passed` and
+`SIGNOFF PASS leine_acq: 30 passed` in the release runs of the bases. `make signoff` of each level was not run from the clone
+(`runs/release_1.3.rst`). `signoff/pending` is empty.
+
+The figures below name their runs. Revision-1 figures come from the whole
+sign-off runs with `--record` on the layouts of commit `a3360fa` (runs 60
+and 61 of `runs/index.rst`) and from `runs/rev1_1.3.rst`, and base figures
+from release 1.2 (commit `00faf30`, `runs/release_1.2.rst`).
 
 ## Targets and results of leine_acq8
 
-Each target of the specification is given against the measured result of
-the derivative's release layout. Sign-off figures come from the run with
-`--record` on that layout (run 43) unless the source names another run.
+Each target of the specification is given against the measured results
+of the derivative's 1.2 base and of its revision 1. Base figures come from
+release 1.2 (run 43 and the release clone, `runs/release_1.2.rst`), and
+revision-1 figures from the whole run with `--record` (run 60) unless the
+last column names another source.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at slow corner with OCV and aging | 8.0 ns, slack >= 0 | +0.220 ns | sign-off slack |
-| Hold, every corner and mode | slack >= 0 | +0.072 ns | sign-off slack |
-| Lanes | 8 | 8 | testbench workload run |
-| Cycles per candidate | <= 23,000 | 21,039 (158 a 26.67 ms slot) | testbench workload run |
-| Clock insertion delay, `clk`, latest sink | <= 3.0 ns | 2.398 ns | `make clock-report` |
-| Clock skew, `clk`, every sink, macros included | <= 0.6 ns | 0.413 ns | `make clock-report` |
-| Clock-pin slew at typical | <= 150 ps | 94 ps | sign-off clocks |
-| Trunk nets on Metal4/Metal5 at double width | all | 383 of 383 | `runs/trunk_report_leine_acq8.txt` |
-| Outline | 1.6:1 | 1.59996:1 (die 2958.24 x 1848.95 um) | `make check` |
-| Die area goal | 5.40 to 5.55 mm2 | 5.470 mm2 | sign-off placement |
-| Spare cells and their ties | about 1.5 to 2% of placed instances | 2,520 (2,016 spares, 504 ties), 1.96% | `runs/spare_report_leine_acq8.txt` |
-| Largest distance from the rows to a spare island | <= 150 um | 136.9 um (bound 139.2 um) | `runs/spare_report_leine_acq8.txt` |
-| Spares within 100 um of `cfg_regs`, record push, `reg_port` | flip-flops and gates | 37 + 232, 16 + 113, 10 + 65 | `runs/spare_report_leine_acq8.txt` |
-| ID register, REVISION | 0 | 0x4C41_0008 read | testbench registers run |
-| 1.2 netlist against release 1.1's | equal | equal | `runs/netlist_1.2.rst` |
-| Synthesized cells | about 105,000 (ceiling 210,000) | 108,086 (103,539 counted) | sign-off size |
-| Placed instances | about 128,000 | 128,704 | `runs/spare_report_leine_acq8.txt` |
-| Power, workload, func, slow corner | - | 193.3 mW | sign-off power |
-| Register clock and scan shift | 40 ns | +19.1 ns shift setup | release clone, sign-off slack |
-| Maximum transition, data / clock | 0.8 / 0.4 ns | met (worst clock pin 0.266 ns) | release clone, sign-off electrical |
-| Static IR drop per rail | <= 2.5% | 0.074% | release clone, sign-off ir |
-| Router DRC, KLayout DRC, LVS, antennas | clean | clean | release clone, sign-off |
-| Coverage, lines and branches | >= 90% | 99.64% and 99.48% | release clone, sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | release clone, sign-off mutants |
+| Target | Limit | Base, release 1.2 | Revision 1 | Source of revision 1 |
+|---|---|---|---|---|
+| Core clock, setup at slow corner with OCV and aging | 8.0 ns, slack >= 0 | +0.220 ns | +0.220 ns | sign-off run |
+| Hold, every corner and mode | slack >= 0 | +0.072 ns | +0.072 ns | sign-off run |
+| Lanes | 8 | 8 | 8 | sign-off run |
+| Cycles per candidate | <= 23,000 | 21,039 (158 a 26.67 ms slot) | 21,039 | sign-off run |
+| Clock insertion delay, `clk`, latest sink | <= 3.0 ns | 2.398 ns | 2.399 ns | `make rev1-checks` |
+| Clock skew, `clk`, every sink, macros included | <= 0.6 ns | 0.413 ns | 0.413 ns | `make rev1-checks` |
+| Clock-pin slew at typical | <= 150 ps | 94 ps | 94 ps | sign-off run |
+| Trunk nets on Metal4/Metal5 at double width | all | 383 of 383 | 383 of 383 | `make rev1-checks` |
+| Outline | 1.6:1 | 1.59996:1 (die 2958.24 x 1848.95 um) | unchanged, LEF byte-equal | `runs/rev1_1.3.rst` |
+| Die area goal | 5.40 to 5.55 mm2 | 5.470 mm2 | 5.470 mm2 | sign-off run |
+| Spare cells and their ties | about 1.5 to 2% of placed instances | 2,520 (2,016 spares, 504 ties), 1.96% | 53 used, 1,963 spares and 504 ties left | `make rev1-spare-table` |
+| Largest distance from the rows to a spare island | <= 150 um | 136.9 um (bound 139.2 um) | 136.9 um (bound 139.2 um), over unused spares | `make rev1-spare-table` |
+| Spares within 100 um of `cfg_regs`, record push, `reg_port` | flip-flops and gates | 37 + 232, 16 + 113, 10 + 65 | 33 + 204, 13 + 103, 10 + 56 unused | `make rev1-spare-table` |
+| ID register, REVISION | 0 | 0x4C41_0008 read | 0x4C41_0108 read (patched testbench) | bench, patched copy |
+| Netlist proof | equal | equal | revision-1 netlist equal to the patched RTL | `make rev1` |
+| Synthesized cells | about 105,000 (ceiling 210,000) | 108,086 (103,539 counted) | 107,699 (patched RTL, for the proof) | `make rev1` |
+| Placed instances | about 128,000 | 128,704 | 128,704, no instance added or removed | sign-off run |
+| Power, workload, func, slow corner | - | 193.3 mW | 193.3 mW | sign-off run |
+| Register clock and scan shift | 40 ns | +19.1 ns shift setup | +19.0 ns shift setup | sign-off run |
+| Maximum transition, data / clock | 0.8 / 0.4 ns | met (worst clock pin 0.266 ns) | met (worst clock pin 0.266 ns) | sign-off run |
+| Static IR drop per rail | <= 2.5% | 0.074% | 0.074% | sign-off run |
+| Router DRC, KLayout DRC, LVS, antennas | clean | clean | clean | sign-off run |
+| Coverage, lines and branches | >= 90% | 99.64% and 99.48% | 99.64% and 99.48% | sign-off run |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 | sign-off run |
 
 ## Targets and results of leine_acq
 
-Sign-off figures come from the run with `--record` on the six-lane
-release layout (run 44) unless the source names another run.
+Base figures come from release 1.2 (run 44 and the release clone), and
+revision-1 figures from the whole run with `--record` (run 61) unless the
+last column names another source.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at slow corner with OCV and aging | 8.0 ns, slack >= 0 | +0.164 ns | sign-off slack |
-| Hold, every corner and mode | slack >= 0 | +0.071 ns | sign-off slack |
-| Cycles per candidate times lanes | <= 184,000 | 168,474 (28,079 x 6) | testbench workload run |
-| Lanes | 4 to 8 | 6 | `runs/lane_sizing.rst` |
-| Clock insertion delay, `clk`, latest sink | <= 3.0 ns | 2.402 ns | `make clock-report` |
-| Clock skew, `clk`, every sink, macros included | <= 0.6 ns | 0.494 ns | `make clock-report` |
-| Clock-pin slew at typical | <= 150 ps | 91 ps | sign-off clocks |
-| Trunk nets on Metal4/Metal5 at double width | all | 346 of 346 | `runs/trunk_report.txt` |
-| Outline | 1.6:1 | 1.60001:1 (die 2825.28 x 1765.79 um) | `make check` |
-| Die area goal | 4.93 to 5.00 mm2 | 4.989 mm2 | sign-off placement |
-| Spare cells and their ties | about 1.5 to 2% of placed instances | 2,120 (1,696 spares, 424 ties), 2.02% | `runs/spare_report.txt` |
-| Largest distance from the rows to a spare island | <= 150 um | 146.4 um (bound 148.7 um) | `runs/spare_report.txt` |
-| Spares within 100 um of `cfg_regs`, record push, `reg_port` | flip-flops and gates | 28 + 196, 10 + 65, 10 + 65 | `runs/spare_report.txt` |
-| ID register, REVISION | 0 | 0x4C41_0006 read | testbench registers run |
-| 1.2 netlist against release 1.0's | equal | equal | `runs/netlist_1.2.rst` |
-| Synthesized cells | about 87,000 | 87,506 (84,289 counted) | sign-off size |
-| Placed instances | about 105,000 | 105,170 | `runs/spare_report.txt` |
-| Power, workload, func, slow corner | - | 145.8 mW | sign-off power |
-| Register clock and scan shift | 40 ns | +19.1 ns shift setup | release clone, sign-off slack |
-| Maximum transition, data / clock | 0.8 / 0.4 ns | met (worst data 0.681 ns) | release clone, sign-off electrical |
-| Static IR drop per rail | <= 2.5% | 0.100% | release clone, sign-off ir |
-| Router DRC, KLayout DRC, LVS, antennas | clean | clean | release clone, sign-off |
-| Coverage, lines and branches | >= 90% | 99.55% and 99.30% | release clone, sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | release clone, sign-off mutants |
+| Target | Limit | Base, release 1.2 | Revision 1 | Source of revision 1 |
+|---|---|---|---|---|
+| Core clock, setup at slow corner with OCV and aging | 8.0 ns, slack >= 0 | +0.164 ns | +0.164 ns | sign-off run |
+| Hold, every corner and mode | slack >= 0 | +0.071 ns | +0.070 ns | sign-off run |
+| Cycles per candidate times lanes | <= 184,000 | 168,474 (28,079 x 6) | 168,474 (28,079 x 6) | sign-off run |
+| Lanes | 4 to 8 | 6 | 6 | sign-off run |
+| Clock insertion delay, `clk`, latest sink | <= 3.0 ns | 2.402 ns | 2.402 ns | `make rev1-checks` |
+| Clock skew, `clk`, every sink, macros included | <= 0.6 ns | 0.494 ns | 0.493 ns | `make rev1-checks` |
+| Clock-pin slew at typical | <= 150 ps | 91 ps | 91 ps | sign-off run |
+| Trunk nets on Metal4/Metal5 at double width | all | 346 of 346 | 346 of 346 | `make rev1-checks` |
+| Outline | 1.6:1 | 1.60001:1 (die 2825.28 x 1765.79 um) | unchanged, LEF byte-equal | `runs/rev1_1.3.rst` |
+| Die area goal | 4.93 to 5.00 mm2 | 4.989 mm2 | 4.989 mm2 | sign-off run |
+| Spare cells and their ties | about 1.5 to 2% of placed instances | 2,120 (1,696 spares, 424 ties), 2.02% | 43 used, 1,653 spares and 424 ties left | `make rev1-spare-table` |
+| Largest distance from the rows to a spare island | <= 150 um | 146.4 um (bound 148.7 um) | 146.1 um (bound 148.4 um), over unused spares | `make rev1-spare-table` |
+| Spares within 100 um of `cfg_regs`, record push, `reg_port` | flip-flops and gates | 28 + 196, 10 + 65, 10 + 65 | 24 + 171, 7 + 55, 8 + 58 unused | `make rev1-spare-table` |
+| ID register, REVISION | 0 | 0x4C41_0006 read | 0x4C41_0106 read (patched testbench) | bench, patched copy |
+| Netlist proof | equal | equal | revision-1 netlist equal to the patched RTL | `make rev1` |
+| Synthesized cells | about 87,000 | 87,506 (84,289 counted) | 87,631 (patched RTL, for the proof) | `make rev1` |
+| Placed instances | about 105,000 | 105,170 | 105,170, no instance added or removed | sign-off run |
+| Power, workload, func, slow corner | - | 145.8 mW | 145.8 mW | sign-off run |
+| Register clock and scan shift | 40 ns | +19.1 ns shift setup | +19.1 ns shift setup | sign-off run |
+| Maximum transition, data / clock | 0.8 / 0.4 ns | met (worst data 0.681 ns) | met (worst data 0.764 ns) | sign-off run |
+| Static IR drop per rail | <= 2.5% | 0.100% | 0.100% | sign-off run |
+| Router DRC, KLayout DRC, LVS, antennas | clean | clean | clean | sign-off run |
+| Coverage, lines and branches | >= 90% | 99.55% and 99.30% | 99.56% and 99.31% | sign-off run |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 26 of 30, 18 of 20 | sign-off run |
 
-Both levels are held against release 1.1 in `runs/spares_1.2.rst`. The
-setup slack of `leine_acq` fell by 39 ps and the skew of both levels rose,
-by 110 and 40 ps, because the spare flip-flops are ungated sinks spread
-over the whole die. The whole sign-off runs of the release, with DRC, LVS,
-IR drop, coverage and mutants, are recorded in `runs/release_1.2.rst`.
+Revision 1 is held against its base in `runs/rev1_1.3.rst`, section 9.
+Every figure stays within run-to-run noise but the wire length, which grew
+by 12 to 14 mm with the new nets, and the worst data transition of
+`leine_acq`, 0.764 ns at the copy of the candidate's channel register,
+36 ps under the limit. The layer-difference reports
+(`runs/layer_diff.txt`, `runs/layer_diff_leine_acq8.txt`, generated by
+`make layer-diff`) find Metal1 to Metal4 and Via1 to Via3 changed and
+every other layer equal to the base.
 
 The RTL is frozen at commit `a825c3a` with two later changes, the lane
 define and the revision field (`doc/spec.rst`, section 14.1). The outlines
-are fixed in `doc/spec.rst`, sections 10.1 and 16.1, and the spare cells
-and the ECO stage are specified in section 17.
+are fixed in `doc/spec.rst`, sections 10.1 and 16.1, the spare cells and
+the ECO stage are specified in section 17, and revision 1 in section 18.
 
 ## Building and testing
 
@@ -140,10 +153,16 @@ against `signoff/pending`, the trunk and clock reports, the equivalence
 check of the routed netlist against the RTL, and the hand-off views with
 the check of their timing models. Each level also gets the check of its
 netlist against the 1.2 SHA-256, the spare report's check and the check of
-its routed DEF against the release SHA-256. The last line is
-`N passed, N failed`. The ECO trial is not part of CI: it is run by
-`make eco-trial eco-trial-signoff LEVEL=leine_acq8` and recorded in
-`runs/eco_trial.rst`.
+its routed DEF against the release SHA-256, and revision 1 is built and
+proved (`make rev1`), with the spare report's revision mode, the layer
+difference against the base and the check of its DEF against the release
+1.3 SHA-256. The check of the layer difference on damaged
+copies runs once. The last line is `N passed, N failed`. The sign-off runs
+of revision 1 are not part of CI: they are run by `make signoff` and
+`make rev1-signoff` and recorded in `runs/rev1_1.3.rst`. The ECO trial of
+release 1.2 is run by `make eco-trial eco-trial-signoff LEVEL=leine_acq8`
+(`runs/eco_trial.rst`); since release 1.3 the stage routes it on Metal2 to
+Metal4, so a rebuild no longer gives the layout of that record.
 
 Every target below takes `LEVEL`:
 
@@ -156,13 +175,19 @@ Every target below takes `LEVEL`:
 | `make place` | floorplan, macros, pins, grid, scan chains, placement, floorplan check |
 | `make finish` | clock tree, routing, fill, the ECO on the routed design, DEF, netlist, SPEF and GDS |
 | `make eco` | the scripted ECO alone (slew, setup and hold repair on sign-off's extraction of the routed DEF, and tapered trunk nets routed again) |
-| `make signoff` | every stage from a clean build, then the whole `signoff` run and the project's own checks |
+| `make signoff` | every stage from a clean build, the whole `signoff` run and the project's own checks, then the same for revision 1; `SIGNOFF_FLAGS=--release` passes the flag to both runs |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner and mode, netlist, SPEF per RC corner, SDC per mode, manifest |
 | `make views-check` | times every port through the Liberty models and through the netlist with its SPEF |
 | `make pin-table` | the level's pin table of the integration notes, from the LEF |
 | `make trunk-table` | the trunk report, copied to `runs/` |
 | `make spare-report`, `make spare-table` | the spare cell report and its check, and its copy in `runs/` |
 | `make def-check` | the routed DEF against its release 1.2 SHA-256 |
+| `make rev1` | revision 1: the channel mask patches applied to a copy, synthesized, mapped onto spares of the level's base by the metal-only ECO stage, and proved equal to the patched RTL |
+| `make rev1-checks` | trunk and clock reports, scan shift and reset-value simulations, the spare report's revision mode and the layer difference of revision 1 |
+| `make rev1-signoff`, `make rev1-views` | the whole `signoff` run of `signoff/LEVEL_rev1.toml`, and the views of revision 1 with their check |
+| `make rev1-spare-table`, `make layer-diff` | the copies of the revision's spare report and layer difference in `runs/` |
+| `make rev1-def-check` | the revision's routed DEF against its release 1.3 SHA-256 |
+| `make picture` | the README picture of the level, with the spare cells marked |
 | `make eco-trial` | `leine_acq8` only: the trial patch applied to a copy, synthesized, mapped onto spares by the metal-only ECO stage, and proved equal to the patched RTL |
 | `make eco-trial-signoff` | the trial's sign-off checks (frozen, equiv, rtl, bench, gatesim, routing, antenna, drc, lvs, slack) |
 | `make timing-record` | worst paths by group, exceptions and clock spread of a sign-off run |
@@ -182,39 +207,48 @@ Every target below takes `LEVEL`:
 | `view/` | long-life view generator |
 | `flow/` | layout stages |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configuration of each level and of the ECO trial, locked limits, open items |
-| `eco/` | metal-only fixes as patch folders, and the trial patch |
+| `signoff/` | sign-off configuration of each level, its revision 1 and the ECO trial, locked limits, open items |
+| `eco/` | metal-only fixes as patch folders: `chmask` (revision 1) and the trial of release 1.2 |
 | `tools/` | everything that names the team tools, with their versions |
 | `doc/` | specification, interface, plan review, integration notes |
 | `runs/` | run table and run records |
 
 ## What was run and what was not
 
-The release 1.2 layouts of both levels were checked by sign-off runs with
-`--record` (timing, power, placement, routing), by the spare reports, the
-trunk and clock reports, and by the proofs of the 1.2 netlists against the
-released ones. The whole `signoff` runs, `make signoff` with the project's
-own checks, and the `--release` runs of both levels are those of the
-clean clone of the release commit (`runs/release_1.2.rst`). The kit's
-extra DRC rules (`-D decks=extra --only drc`) had not finished on the
-derivative's release layout when the release landed, and were not run on
-the six-lane one, so they stand unchecked on the 1.2 layouts.
+Revision 1 of both levels was checked in the work tree by the whole
+`signoff` runs of `signoff/LEVEL_rev1.toml` with `--record` (SIGNOFF PASS,
+30 passed, on each), by `make rev1` (stage and proof), `make rev1-checks`
+(trunk and clock reports, scan shift and reset-value simulations, the
+spare report's revision mode, the layer difference) and `make rev1-views`
+(views check, 1,720 rows and no miss on each), all recorded in
+`runs/rev1_1.3.rst`, with the runs of the clean clone in
+`runs/release_1.3.rst`. A map with two spare inputs swapped failed the
+proof, and a map that leaves a used spare on its tie failed the spare
+report's revision mode.
+
+The kit's extra DRC rules (`-D decks=extra --only drc`) were not run to
+the end on any layout: on the 1.2 bases, one-thread runs had not ended
+after three hours, and eight-thread runs were ended by the kernel for want
+of memory beside whole sign-off runs (`runs/release_1.3.rst`, section 2).
+They stand unchecked on both bases and both revisions. CI was not
+rehearsed on a clean clone; its revision-1 steps ran in the work tree.
 
 Not run: ATPG (the scan check is a shift test), IR drop at other corners
 than slow and in shift, a shift simulation for power (the shift power is
-an estimate), the typical timing models against the netlist, the
-abstract in a chip-level router, and a metal fix of the six-lane level
-(the trial runs on `leine_acq8` only). The base carries no metal fill,
-which is left to the chip.
+an estimate), the typical timing models against the netlist, and the
+abstract in a chip-level router. The base carries no metal fill, which is
+left to the chip.
 
 ## Open items
 
 No sign-off item is open (`signoff/pending` is empty). The weaknesses on
 record are the mutant survivors that no port shows (`runs/mutants_first.rst`,
-`runs/mutants_second.rst` and, for the derivative,
-`runs/leine_acq8_closure.rst`; reasons by reading, not proved), the limits
-of the hand-off views given in `doc/integration.rst`, the IR drop,
-which is fed from the block's own pins and must be shared with the chip,
-the spare coverage of the six-lane level, whose sampled bound of
-148.7 um leaves 1.3 um below the 150 um limit, and the kit's extra DRC
-rules, not yet run to the end on the 1.2 layouts.
+`runs/mutants_second.rst`, `runs/leine_acq8_closure.rst` and, for the
+patch, `runs/rev1_1.3.rst`; reasons by reading, not proved), the limits
+of the hand-off views given in `doc/integration.rst`, the IR drop, which
+is fed from the block's own pins and must be shared with the chip, the
+spare coverage of the six-lane level, whose sampled bound of 148.4 um over
+the unused spares leaves 1.6 um below the 150 um limit, the worst data
+transition of revision 1 of `leine_acq` (0.764 ns against 0.8 ns), and the
+reset race of section 18.2 of the specification, which the layout was not
+analysed for.
