@@ -126,8 +126,18 @@ TopMetal2 under ``layers``. The whole runs gave:
 The ten items of frozen passed on both levels, among them base_layers,
 pins, pin_order, outline and the six held layers, each with no change.
 nets_rerouted counts one net more than the stage on ``leine_acq``
-(105 against 104), which the stage's count of nets whose wire changed
-does not explain. It was not followed further.
+(105 against 104). ``make wire-diff`` (scripts/def_wire_diff.py) compares
+the NETS sections of the base and revision-1 DEFs and names the nets that
+differ but are missing from the stage's count (runs/wire_diff_leine_acq.txt,
+runs/wire_diff_leine_acq8.txt). On ``leine_acq`` it is one untouched net,
+``u_cfg.records_count[1]``: the router moved a Metal2 jog from y = 430.08
+to 432.60 um, which keeps the wire's length, segment count and bounding
+box. The stage compares those three figures, not the shapes, so it missed
+the move; the DEFs differ in 105 nets (36 new, 69 with changed wiring),
+as frozen counts. On ``leine_acq8`` the DEFs differ in 122 nets, equal to
+the stage's count. tests/faults/def_wire_diff_bad.py rejects four damaged
+DEFs and a stage log without its count, and finds a jog moved inside its
+box in a small pair (CI step ``wire_diff_faults``).
 
 As in the trial of release 1.2, cells_added and cells_removed count
 connected cells, not instances. The revision tie-high
@@ -285,8 +295,11 @@ The items below were not run, or stay open.
 
 - The kit's extra DRC rules on the revision-1 layouts, and their outcome
   on the 1.2 bases, are given in runs/release_1.3.rst.
-- The frozen figure nets_rerouted of ``leine_acq`` is one above the
-  stage's own count, and the cause was not found.
+- The ECO stage's own count of rerouted nets compares each net's length,
+  segment count and bounding box, so a jog moved inside the same box goes
+  uncounted (one net on ``leine_acq``, found by ``make wire-diff``). The
+  stage's count is a log figure only; frozen and the DEF comparison count
+  every changed net.
 - The reset race of the specification, section 18.2, a register reset
   asserted near a clock edge reaching CHMASK and the abort at different
   edges, was not analysed on the layout.

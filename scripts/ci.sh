@@ -72,6 +72,7 @@ for level in leine_acq leine_acq8; do
 done
 
 step layer_diff_faults "${PYTHON_EXE:-/opt/eda/bin/python3}" tests/faults/layer_diff_bad.py --base build/leine_acq/flow/leine_acq.gds
+step wire_diff_faults "${PYTHON_EXE:-/opt/eda/bin/python3}" tests/faults/def_wire_diff_bad.py
 
 echo "${failures[*]:+failed steps: ${failures[*]}}"
 echo "$passed passed, $failed failed"
