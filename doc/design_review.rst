@@ -323,8 +323,10 @@ row names a make target, the run's result belongs in runs/rev1_1.3.rst.
    |      | masked candidate that drains in that     |          | that takes its next value. The mask of   | reset-value simulation   |
    |      | cycle pushes its record, and the reset   |          | the cycle before decides an end.         | of the revision-1        |
    |      | gains a one-cycle path into the queue    |          |                                          | netlist (make            |
-   |      | load. The base holds its threshold from  |          |                                          | rev1-checks, x-sim)      |
-   |      | the scan start against the same path.    |          |                                          |                          |
+   |      | load. The base holds its threshold from  |          |                                          | rev1-checks, x-sim); the |
+   |      | the scan start against the same path.    |          |                                          | reset window timed on    |
+   |      |                                          |          |                                          | each layout (make        |
+   |      |                                          |          |                                          | reset-race)              |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------+
    | F5   | The spare report fails every spare that  | medium   | A revision-1 mode of the spare report    | make signoff of each     |
    |      | a fix uses, because it holds each spare  |          | checks each used spare against the       | level with make          |

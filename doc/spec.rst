@@ -925,9 +925,46 @@ push only through ``cand_masked``, one clock later, so no path runs from
 the register reset to the push within one cycle. The base holds the
 threshold from the scan start for the same reason. In the RTL the abort
 of the register reset reaches the peak detector at that same clock edge,
-so a masked candidate that the reset meets gives no record. A reset
-asserted close to a clock edge could reach the two registers at different
-edges in the layout. That case has not been analysed.
+so a masked candidate that the reset meets gives no record.
+
+The register reset is asserted asynchronously, so ``cfg_rst_n`` falls
+through the clear arc of the second stage of ``u_cfg_rst_sync`` at any
+point of a cycle. It reaches the push by two paths. The mask path runs
+through the clear arcs of the CHMASK flip-flops, the mask nets and the
+channel select to D of ``cand_masked``. The abort path runs through the
+sequencer's abandon condition to D of ``scan_abort``. A record of a masked
+channel can escape only if ``cand_masked`` takes the cleared bit at an
+edge that ``scan_abort`` misses, and then at most one, because no
+candidate starts while ``cfg_rst_n`` is low. A reset instant that gives
+this order exists only if the window
+
+    W = (d_abort - c_abort) - (d_mask - c_mask) + t_setup(scan_abort) + t_hold(cand_masked)
+
+is positive, where d is the delay from the synchronizer's RESET_B to each
+D pin and c the clock arrival at each register. The bound takes the abort
+path and the clock of ``cand_masked`` late and the mask path and the clock
+of ``scan_abort`` early, with no credit for common paths. The next table
+gives W for the worst channel of each routed revision-1 layout, from
+``make reset-race`` (scripts/reset_race.tcl, runs/reset_race_1.3.rst).
+
+.. table:: Register reset window of revision 1
+
+   ==========  ======  ==============  ==============  =========  =========
+   Level       Corner  Abort path      Mask path       W, late    W, bound
+                       (ns)            (ns)            (ps)       (ps)
+   ==========  ======  ==============  ==============  =========  =========
+   leine_acq   slow    2.038 to 2.521  3.473 to 4.700  -1438      -417
+   leine_acq   fast    0.789 to 0.993  1.319 to 1.800  -511       -97
+   leine_acq8  slow    1.474 to 1.961  3.092 to 5.172  -1596      -665
+   leine_acq8  fast    0.594 to 0.808  1.194 to 2.027  -585       -190
+   ==========  ======  ==============  ==============  =========  =========
+
+W is negative on both levels at both corners, so the abort is taken at
+the edge that takes the mask clear or one edge before it, and no record of
+a masked channel follows a register reset. The margin comes from the mask
+path, which holds a second clear arc and the long mask nets. A change that
+shortens the mask nets or lengthens ``cfg_rst_n`` to the sequencer must be
+timed again.
 
 18.3 Place in the layouts
 -------------------------
