@@ -300,9 +300,11 @@ The items below were not run, or stay open.
   uncounted (one net on ``leine_acq``, found by ``make wire-diff``). The
   stage's count is a log figure only; frozen and the DEF comparison count
   every changed net.
-- The reset race of the specification, section 18.2, a register reset
-  asserted near a clock edge reaching CHMASK and the abort at different
-  edges, was not analysed on the layout.
+- The reset race of the specification, section 18.2, was timed on both
+  layouts after this record (runs/reset_race_1.3.rst): the abort is taken
+  at or before the edge of the mask clear, with 97 ps to spare on
+  ``leine_acq`` and 190 ps on ``leine_acq8``. The typical corner was not
+  timed.
 - The worst data transition of revision 1 of ``leine_acq`` is 0.764 ns,
   36 ps under the 0.8 ns limit.
 - The mutant survivor of the patch is argued by reading, not proved.
