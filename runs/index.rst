@@ -79,6 +79,14 @@ figure. The record of each run is named in the last column.
    63   240d694     6      release    +0.164    0          +0.070    -          0     -           release_1.3.rst
    64   240d694     8      release    +0.220    0          +0.072    -          0     -           release_1.3.rst
    65   240d694     6      release    +0.164    0          +0.071    -          0     -           release_1.3.rst
+   66   2dd37f4     8      release    +0.220    0          +0.072    -          0     -           release_1.3.rst
+   67   2dd37f4     6      release    +0.164    0          +0.071    -          0     -           release_1.3.rst
+   68   2dd37f4     8      release    +0.220    0          +0.072    -          0     -           release_1.3.rst
+   69   2dd37f4     6      release    +0.164    0          +0.070    -          0     -           release_1.3.rst
+   70   f0e1cda     8      extra DRC  -         -          -         -          0     -           release_1.3.rst
+   71   f0e1cda     6      extra DRC  -         -          -         -          0     -           release_1.3.rst
+   72   4fa9684     8      extra DRC  -         -          -         -          0     -           release_1.3.rst
+   73   4fa9684     6      extra DRC  -         -          -         -          0     -           release_1.3.rst
    ===  ==========  =====  =========  ========  =========  ========  =========  ====  ==========  ======================
 
 Area is the placed design area (standard cells and macros), from the layout
@@ -135,3 +143,8 @@ rev1_1.3.rst.
 
 Runs 62 and 63 are the release runs of revision 1 and runs 64 and 65
 those of the 1.2 bases, all from a clean clone of release 1.3.
+
+Runs 66 to 69 are the sign-off runs inside ``make signoff`` of each level
+from a clean clone of ``2dd37f4`` (base, then revision 1), and runs 70 to
+73 the kit's extra DRC rules on the 1.2 bases and the revision-1 layouts,
+in the work tree on the same DEFs, with the markers in the DRC column.

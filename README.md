@@ -35,15 +35,20 @@ the base and then revision 1. The picture above marks the spare cells
 (red) of the derivative's 1.2 base, and `doc/images/leine_acq_routed.png`
 those of the six-lane level.
 
-Release 1.3 is commit `240d694`; later commits hold records, documents
-and the check of the revision-1 DEFs against their SHA-256. From a clean
-clone of it, both bases rebuilt to their 1.2 DEF sums, both revisions to
-the same DEFs as in the work tree (`runs/LEVEL_1.3_rev1_def.sha256`), and
-`signoff run signoff/LEVEL_rev1.toml --release` gave `SIGNOFF PASS
-leine_acq8_rev1: 31 passed` and `SIGNOFF PASS leine_acq_rev1: 31 passed`.
-The clone also gave `SIGNOFF PASS leine_acq8: 30 passed` and
-`SIGNOFF PASS leine_acq: 30 passed` in the release runs of the bases. `make signoff` of each level was not run from the clone
-(`runs/release_1.3.rst`). `signoff/pending` is empty.
+Release 1.3 is commit `240d694`. Later commits hold records, documents,
+the check of the revision-1 DEFs against their SHA-256 and the analyses
+of the reset race and of the rerouted nets, and change no build output.
+From a clean clone of `240d694`, both bases rebuilt to their 1.2 DEF sums
+and both revisions to the DEFs of `runs/LEVEL_1.3_rev1_def.sha256`, and
+the release runs gave `SIGNOFF PASS leine_acq8_rev1: 31 passed`,
+`SIGNOFF PASS leine_acq_rev1: 31 passed`, `SIGNOFF PASS leine_acq8: 30
+passed` and `SIGNOFF PASS leine_acq: 30 passed`. From a clean clone of
+`2dd37f4`, `make signoff LEVEL=... SIGNOFF_FLAGS=--release` built and
+checked base and revision 1 of each level in one call, with SIGNOFF PASS
+in all four of its sign-off runs. The kit's extra DRC rules, 862
+rules in runs of their own, found no marker on both 1.2 bases and both revision-1 layouts
+(`runs/release_1.3.rst`, sections 3 and 4). CI passed on a clean checkout
+of `2dd37f4` in 63 minutes. `signoff/pending` is empty.
 
 The figures below name their runs. Revision-1 figures come from the whole
 sign-off runs with `--record` on the layouts of commit `a3360fa` (runs 60
@@ -233,12 +238,10 @@ spare report's revision mode, the layer difference) and `make rev1-views`
 proof, and a map that leaves a used spare on its tie failed the spare
 report's revision mode.
 
-The kit's extra DRC rules (`-D decks=extra --only drc`) were not run to
-the end on any layout: on the 1.2 bases, one-thread runs had not ended
-after three hours, and eight-thread runs were ended by the kernel for want
-of memory beside whole sign-off runs (`runs/release_1.3.rst`, section 2).
-They stand unchecked on both bases and both revisions. CI was not
-rehearsed on a clean clone; its revision-1 steps ran in the work tree.
+The kit's extra DRC rules (`-D decks=extra --only drc`) ran in runs of
+their own on both 1.2 bases and both revision-1 layouts, with no marker
+(`runs/release_1.3.rst`, section 4). They ran in the work tree on the DEFs
+that the clones rebuilt byte for byte, and did not check density.
 
 Not run: ATPG (the scan check is a shift test), IR drop at other corners
 than slow and in shift, a shift simulation for power (the shift power is
