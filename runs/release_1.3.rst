@@ -161,8 +161,7 @@ rebuilt byte for byte, each in a run of its own with eight threads::
 The command splits the rules into nine parts (the main deck in three and
 the extra rules in six), each one flat on one thread, and the longest
 part (85 to 158 minutes) sets the run's time. The next table gives the
-result of each run from
-its report.
+result of each run from its report.
 
 .. table:: Extra DRC rules on the four layouts
 
