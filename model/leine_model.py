@@ -154,9 +154,11 @@ def check_inputs(settings, template, samples, channel, sequence):
 
 # The template and the samples are lists of signed (I, Q) pairs. The grid,
 # when kept, holds the saturated (I, Q) sums in order of h.
-def search(settings, template, samples, channel, sequence=0, keep_grid=False):
+def search(settings, template, samples, channel, sequence=0, keep_grid=False, chmask=0):
     settings = Settings(*settings)
     check_inputs(settings, template, samples, channel, sequence)
+    if not 0 <= chmask <= 15:
+        raise ValueError("CHMASK outside 4 bits")
 
     sum_i = [0] * HYPOTHESES
     sum_q = [0] * HYPOTHESES
@@ -202,8 +204,10 @@ def search(settings, template, samples, channel, sequence=0, keep_grid=False):
     peak_metric = max(metrics)
     peak = metrics.index(peak_metric)
 
+    # A candidate of a channel whose CHMASK bit is set ends as one below
+    # threshold (specification, section 18.1).
     record = None
-    if peak_metric >= settings.threshold:
+    if peak_metric >= settings.threshold and not (chmask >> channel) & 1:
         t, b, r = split_hypothesis(peak)
         record = pack_record(channel, t, b, r, sequence, clipped, peak_metric)
 

@@ -25,6 +25,7 @@ module cfg_regs #(
   output reg  [23:0] bin_step,
   output reg  [23:0] rate_step,
   output reg  [30:0] threshold,
+  output reg  [3:0]  chmask,
 
   input  wire [5:0]  template_k,
   output wire [7:0]  template_i,
@@ -53,6 +54,7 @@ module cfg_regs #(
   localparam [7:0]  ADDR_BIN_STEP    = 8'h06;
   localparam [7:0]  ADDR_RATE_STEP   = 8'h07;
   localparam [7:0]  ADDR_THRESHOLD   = 8'h08;
+  localparam [7:0]  ADDR_CHMASK      = 8'h09;
   localparam [7:0]  ADDR_CANDIDATES  = 8'h10;
   localparam [7:0]  ADDR_RECORDS     = 8'h11;
   localparam [7:0]  ADDR_DISCARDS    = 8'h12;
@@ -64,7 +66,7 @@ module cfg_regs #(
   localparam [8:0]  BUILT_FULL       = (9'd1 << LANES) - 9'd1;
   localparam [7:0]  BUILT_MASK       = BUILT_FULL[7:0];
   localparam [3:0]  LANES_BUILT      = LANES[3:0];
-  localparam [7:0]  REVISION         = 8'h00;
+  localparam [7:0]  REVISION         = 8'h01;
   localparam [2:0]  TSTEP_RESET      = 3'd1;
   localparam [3:0]  SCALE_RESET      = 4'd8;
   localparam [30:0] THRESHOLD_RESET  = 31'h7FFF_FFFF;
@@ -78,6 +80,7 @@ module cfg_regs #(
   wire        template_addr;
   wire [7:0]  template_offset;
   wire        write_ctrl;
+  wire        write_chmask;
   wire        write_status;
   wire        write_settings;
   wire        write_template;
@@ -95,6 +98,7 @@ module cfg_regs #(
 
   assign write_ctrl      = write_access && (acc_addr == ADDR_CTRL);
   assign write_status    = write_access && (acc_addr == ADDR_STATUS);
+  assign write_chmask    = write_access && (acc_addr == ADDR_CHMASK);
   assign write_settings  = write_access && settings_addr;
   assign write_template  = write_access && template_addr;
 
@@ -178,6 +182,22 @@ module cfg_regs #(
   end
 
   assign lane_en_active = lane_en_reg & BUILT_MASK;
+
+  // ----------------------------------------------------------------------
+  // Channel record mask
+  // ----------------------------------------------------------------------
+  // The register reset clears CHMASK through D, at the first clock edge
+  // that sees cfg_rst_n low. The sequencer takes the abort of a running
+  // candidate at that same edge, and the peak detector samples the
+  // cleared mask one edge later, so the abort leads by one clock
+  // (specification, section 19.2).
+  always @(posedge clk) begin
+    if (!cfg_rst_n) begin
+      chmask <= 4'd0;
+    end else if (write_chmask) begin
+      chmask <= acc_wdata[3:0];
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Sticky status bits
@@ -318,6 +338,7 @@ module cfg_regs #(
         ADDR_BIN_STEP:   acc_rdata[23:0] = bin_step_shadow;
         ADDR_RATE_STEP:  acc_rdata[23:0] = rate_step_shadow;
         ADDR_THRESHOLD:  acc_rdata[30:0] = threshold_shadow;
+        ADDR_CHMASK:     acc_rdata[3:0] = chmask;
         ADDR_CANDIDATES: acc_rdata[15:0] = candidates_count;
         ADDR_RECORDS:    acc_rdata[15:0] = records_count;
         ADDR_DISCARDS:   acc_rdata[15:0] = discards_count;

@@ -143,6 +143,7 @@ module leine_acq #(
   wire [23:0] bin_step;
   wire [23:0] rate_step;
   wire [30:0] threshold;
+  wire [3:0]  chmask;
   wire [5:0]  template_k;
   wire [7:0]  template_i;
   wire [7:0]  template_q;
@@ -174,6 +175,7 @@ module leine_acq #(
     .bin_step            (bin_step),
     .rate_step           (rate_step),
     .threshold           (threshold),
+    .chmask              (chmask),
     .template_k          (template_k),
     .template_i          (template_i),
     .template_q          (template_q),
@@ -399,6 +401,7 @@ module leine_acq #(
     .scan_channel      (scan_channel),
     .scan_seq          (scan_seq),
     .threshold         (threshold),
+    .chmask            (chmask),
     .scan_ren          (scan_ren),
     .scan_addr         (scan_addr),
     .bank_dout         (bank_dout),

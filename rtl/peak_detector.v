@@ -13,6 +13,7 @@ module peak_detector (
     input  wire [1:0]   scan_channel,
     input  wire [17:0]  scan_seq,
     input  wire [30:0]  threshold,
+    input  wire [3:0]   chmask,
     output reg          scan_ren,
     output reg  [8:0]   scan_addr,
     input  wire [255:0] bank_dout,
@@ -45,6 +46,8 @@ reg         square_valid;
 reg         metric_valid;
 reg         pair_valid;
 reg         lead_valid;
+reg  [1:0]  mask_channel;
+reg         cand_masked;
 wire        drained;
 wire        record_wanted;
 wire        push;
@@ -92,6 +95,22 @@ always @(posedge clk) begin
         cand_channel   <= scan_channel;
         cand_threshold <= threshold;
         cand_seq       <= scan_seq;
+    end
+end
+
+// The mask bit of the running candidate's channel is registered, so that
+// the register reset, which clears the mask at once, never reaches push
+// in the same cycle. The channel comes from a copy of cand_channel that
+// takes its next value, beside the record queue.
+always @(posedge clk) begin
+    mask_channel <= (state == STATE_IDLE && scan_start) ? scan_channel : cand_channel;
+end
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        cand_masked <= 1'b0;
+    end else begin
+        cand_masked <= chmask[mask_channel];
     end
 end
 
@@ -334,7 +353,7 @@ assign record_clip   = |clip_word;
 // The threshold is held from the scan start, because a register reset
 // sets the active one to its maximum at once and would otherwise end a
 // candidate that waits for queue space before the abort arrives.
-assign record_wanted = peak_metric >= cand_threshold;
+assign record_wanted = (peak_metric >= cand_threshold) && !cand_masked;
 assign record        = {cand_channel,
                         peak_index[11:8],
                         peak_index[3:0],

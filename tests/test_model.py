@@ -221,6 +221,23 @@ def zero_window_record():
 
 
 @check
+def channel_mask():
+    samples, template = empty_window()
+    for channel in range(4):
+        for chmask in range(16):
+            result = model.search((1, 8, 0, 0, 0), template, samples, channel, chmask=chmask)
+            masked = (chmask >> channel) & 1
+            expect(result.record is None, bool(masked), "channel %d under CHMASK %x" % (channel, chmask))
+            expect(result.metric, 0, "metric under CHMASK %x" % chmask)
+    try:
+        model.search((1, 8, 0, 0, 0), template, samples, 0, chmask=16)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("CHMASK 16 taken")
+
+
+@check
 def record_packing():
     expect(model.pack_record(2, 5, 10, 3, 0x12345, 0, 0x1234567), 0x968D234501234567, "record")
     expect(model.pack_record(3, 15, 15, 15, 0x3FFFF, 1, 0x7FFFFFFF), 0xFFFFFFFFFFFFFFFF, "all ones")
