@@ -16,14 +16,11 @@ The folder ``trial`` is the trial of release 1.2, which is never
 released. It sets the metal revision to 1 and rebuilds the control bit
 ``enable`` of ``cfg_regs`` on spare cells of the ``cfg`` island.
 
-The folder ``chmask`` is release 1.3, revision 1 of both levels. It adds
-the channel record mask CHMASK at address 0x09 and sets the metal revision
-to 1 (Leine-ACQ specification, section 18). It holds one map per level,
-``map_leine_acq.tcl`` and ``map_leine_acq8.tcl``, which share the queries
-and spare selection of ``procs.tcl``, and patches for the RTL and the
-testbench. The level's bench already has the twelve runs that sign-off
-allows, so the mask cases of the patched testbench run as an extra bench
-of ``signoff/LEVEL_rev1.toml``.
+The folder ``chmask`` was release 1.3, revision 1 of both levels, which
+added the channel record mask CHMASK at address 0x09 (Leine-ACQ
+specification, section 18). Revision B carries the mask in its RTL, so the
+folder is no longer built. It stays in the history at the release commit
+``240d694``, from which ``make rev-a`` rebuilds revision 1.
 
 
 1. Patch folder
@@ -45,8 +42,7 @@ A patch folder holds the files below.
                         base, sourced by the ECO stage on the routed database
    ``map.tcl``          The map of a folder that serves ``leine_acq8`` alone,
                         such as ``trial``
-   Other ``*.tcl``      Procedures that the maps source, such as
-                        ``chmask/procs.tcl``
+   Other ``*.tcl``      Procedures that the maps source
    ===================  ==========================================================
 
 Make takes ``map_LEVEL.tcl`` where it exists and ``map.tcl`` otherwise,
@@ -144,8 +140,8 @@ fields separated by spaces.
    ``revision BIT 1``            A revision bit raised by ``eco_revision``
    ============================  ==============================================================
 
-The first lines of the file of ``leine_acq8`` revision 1 are given below
-as an example.
+The first lines of the file of ``leine_acq8`` revision 1 (release 1.3)
+are given below as an example.
 
 .. code-block:: text
 
@@ -170,15 +166,6 @@ and every revision bit that the file does not list must be 0. Two files in
 ``spares_used_wrong_net.txt`` (a pin listed on another net) must each make
 the report fail.
 
-Two patches of ``chmask/procs.tcl`` in ``tests/faults`` break the map on
-purpose. ``chmask_used_on_tie.patch`` leaves the second inputs of the
-gates on "record wanted" on their island's tie, so that the mask never
-stops a record, and the revision-1 mode of the spare report must fail on
-the layout that it gives. ``chmask_swapped_inputs.patch`` swaps the masks
-of channels 0 and 1 at the first select, and the equivalence check must
-fail on that layout.
-
-
 3. Build and checks
 ===================
 
@@ -196,8 +183,7 @@ database. The commands are given below.
 ``ECO_PATCH`` names another patch folder and ``ECO_NAME`` another build
 folder under ``build/LEVEL``. Each step reruns when its inputs change,
 the base database among them. The steps of an ECO build and their outputs
-are given below, for the trial in ``build/leine_acq8/eco_trial`` and for
-revision 1 in ``build/LEVEL/rev1``.
+are given below, for the trial in ``build/leine_acq8/eco_trial``.
 
 .. table:: Steps of an ECO build
 
@@ -215,33 +201,28 @@ revision 1 in ``build/LEVEL/rev1``.
                            the patched RTL, scan_en and test_mode at 0     ``equiv.log``
    ======================  ==============================================  ==========================================
 
-3.2 Revision 1
---------------
+3.2 Checks of an ECO build
+--------------------------
 
-Revision 1 is built and checked by the targets below, each with
-``LEVEL=leine_acq`` or ``LEVEL=leine_acq8`` on that level's base.
+The targets below check an ECO build. They take ``ECO_PATCH`` and
+``ECO_NAME`` as the build does.
 
-.. table:: Targets of revision 1
+.. table:: Targets of an ECO build
 
    ==========================  ================================================================
    Target                      Action
    ==========================  ================================================================
-   ``make rev1``               The steps of an ECO build with ``eco/chmask``, into
-                               ``build/LEVEL/rev1``
-   ``make rev1-checks``        Trunk and clock reports on the revision's database, scan shift
-                               and reset-value simulations on its DEF, then
-                               ``rev1-spare-report`` and ``layer-diff``
-   ``make rev1-spare-report``  The spare report in its revision-1 mode on ``eco_metal.odb``
-                               and ``spares_used.txt``, into ``spare_report.txt``
-   ``make rev1-spare-table``   Its copy in runs/spare_report_rev1.txt or
-                               runs/spare_report_leine_acq8_rev1.txt
-   ``make layer-diff``         The layer-difference report of the revision's GDS against the
-                               base's, into ``layer_diff.txt`` and runs/layer_diff.txt or
-                               runs/layer_diff_leine_acq8.txt
-   ``make rev1-views``         Hand-off views and their check, into ``build/LEVEL/rev1/views``
-   ``make rev1-signoff``       The whole sign-off run of ``signoff/LEVEL_rev1.toml``, into
-                               ``build/signoff/LEVEL_rev1``
+   ``make eco-spare-report``   The spare report in its revision mode on ``eco_metal.odb`` and
+                               ``spares_used.txt``, into ``spare_report.txt``
+   ``make layer-diff``         The layer-difference report of the build's GDS against the
+                               base's, into ``layer_diff.txt``
+   ``make wire-diff``          The nets whose routed DEF differs from the base's, against the
+                               stage's count, into ``wire_diff.txt``
    ==========================  ================================================================
+
+Revision 1 of release 1.3 was an ECO build of ``eco/chmask`` on each
+level's 1.2 base. It is rebuilt from its release commit by ``make rev-a``
+(Leine-ACQ specification, section 19.5).
 
 ``make signoff LEVEL=...`` builds and signs off the base from a clean
 build, with its own checks, and then revision 1 of the level by
@@ -295,7 +276,6 @@ again.
 Each patched layout has its own sign-off configuration with the level's
 limits and a ``frozen`` table that holds the base layers, pins, pin order
 and outline to the base's routed DEF. The trial's is
-``signoff/leine_acq8_trial.toml``. Those of revision 1,
-``signoff/leine_acq_rev1.toml`` and ``signoff/leine_acq8_rev1.toml``, also
-list Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 under
-``[frozen] layers``.
+``signoff/leine_acq8_trial.toml``. Those of revision 1, at the release
+commit ``240d694``, also listed Via4, Metal5, TopVia1, TopMetal1, TopVia2
+and TopMetal2 under ``[frozen] layers``.

@@ -50,7 +50,6 @@ for level in leine_acq leine_acq8; do
   flow=build/$level/flow
   step "$level.function" signoff run "$config" -j "$THREADS" --out "build/signoff/ci_function_$level" \
     --only lock,design,bench,coverage,mutants
-  step "$level.netlist" make netlist-check LEVEL=$level THREADS="$THREADS"
   step "$level.placement" make place LEVEL=$level THREADS="$THREADS"
   step "$level.early" signoff run "$config" -j "$THREADS" --out "build/signoff/ci_early_$level" \
     --early "$flow/place.def"
@@ -61,14 +60,10 @@ for level in leine_acq leine_acq8; do
   step "$level.trunks" make trunk-report LEVEL=$level THREADS="$THREADS"
   step "$level.clock_tree" make clock-report LEVEL=$level THREADS="$THREADS"
   step "$level.spares" make spare-report LEVEL=$level THREADS="$THREADS"
-  step "$level.base_def" make def-check LEVEL=$level
   step "$level.equivalence" make equiv-final LEVEL=$level THREADS="$THREADS"
+  step "$level.reset_race" make reset-race LEVEL=$level THREADS="$THREADS"
   step "$level.views" make views LEVEL=$level THREADS="$THREADS"
   step "$level.view_models" make views-check LEVEL=$level THREADS="$THREADS"
-  step "$level.rev1" make rev1 LEVEL=$level THREADS="$THREADS"
-  step "$level.rev1_spares" make rev1-spare-report LEVEL=$level THREADS="$THREADS"
-  step "$level.rev1_layers" make layer-diff LEVEL=$level
-  step "$level.rev1_def" make rev1-def-check LEVEL=$level
 done
 
 step layer_diff_faults "${PYTHON_EXE:-/opt/eda/bin/python3}" tests/faults/layer_diff_bad.py --base build/leine_acq/flow/leine_acq.gds

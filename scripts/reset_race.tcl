@@ -5,9 +5,9 @@
 
 source flow/settings.tcl
 
-set revision_dir  [setting_from_env RACE_REVISION_DIR build/$level/rev1]
-set race_netlist  [setting_from_env RACE_NETLIST      $revision_dir/leine_acq.v]
-set spef_dir      [setting_from_env RACE_SPEF_DIR     $revision_dir/eco_metal_rc]
+set layout_dir    [setting_from_env RACE_LAYOUT_DIR   build/$level/flow]
+set race_netlist  [setting_from_env RACE_NETLIST      $layout_dir/leine_acq.v]
+set spef_dir      [setting_from_env RACE_SPEF_DIR     $layout_dir/final_rc]
 set constraints   [setting_from_env RACE_SDC          constraints/func.sdc]
 set out_dir       [setting_from_env RACE_OUT          build/$level/netchecks/reset_race]
 set threads       [setting_from_env RACE_THREADS      1]
@@ -47,8 +47,9 @@ if {![info exists ::env(RACE_CORNER)]} {
   }
   unset -nocomplain ::env(RACE_CORNER)
 
-  # A window at or below zero means that no edge takes the two in the
-  # other order. The bound takes each delay at its own worst derate.
+  # A window at or below zero means that no edge takes the cleared mask
+  # into cand_masked ahead of the abort. The bound takes each delay at its
+  # own worst derate.
   lappend report "" [format "%-10s %-6s %-8s %14s %14s %10s" level corner channel "window (ps)" "bound (ps)" "of cycle"]
   set widest -1e9
   foreach line $report {
@@ -64,10 +65,10 @@ if {![info exists ::env(RACE_CORNER)]} {
   if {[llength $failed]} {
     lappend report "RESET RACE ERROR: no figures for [join $failed {, }]"
   } elseif {$widest > 0} {
-    lappend report [format "window open: a reset can clear the mask at an edge ahead of the abort for up to %.0f ps of the %.0f ns cycle" \
+    lappend report [format "window open: a reset can clear cand_masked at an edge ahead of the abort for up to %.0f ps of the %.0f ns cycle" \
       [expr {$widest * 1000}] $period]
   } else {
-    lappend report [format "window closed: the abort is taken at or before the edge that takes the mask clear, with %.0f ps to spare" \
+    lappend report [format "window closed: the abort is taken at or before the edge at which cand_masked takes the cleared mask, with %.0f ps to spare" \
       [expr {-$widest * 1000}]]
   }
 
@@ -141,40 +142,34 @@ proc one_pin {name} {
   return $pins
 }
 
-# The register of a net's next state, found by its D pin on that net
-proc register_on {net_name} {
-  set net [get_nets -quiet $net_name]
-  if {[llength $net] != 1} {
-    error "net $net_name not found"
-  }
-  set registers {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {[get_property $pin lib_pin_name] eq "D"} {
-      lappend registers [get_property [get_cells -of_objects $pin] full_name]
-    }
-  }
-  if {[llength $registers] != 1} {
-    error "net $net_name has [llength $registers] register D pins, not 1"
-  }
-  return [lindex $registers 0]
-}
-
 set reset_port [get_ports -quiet [setting_from_env RACE_RESET_PORT reg_rst_n]]
 if {[llength $reset_port] != 1} {
   error "reset port [setting_from_env RACE_RESET_PORT reg_rst_n] not found"
 }
 set sync_name   [setting_from_env RACE_SYNC_CELL  {u_cfg_rst_sync.stage2_q$_DFF_PN0_}]
 set abort_name  [setting_from_env RACE_ABORT_CELL {u_sequencer.scan_abort$_DFF_PP0_}]
-set mask_net    [setting_from_env RACE_MASK_NET   eco_mask_select]
-set next_format [setting_from_env RACE_CHMASK_NET eco_chmask_%d_next]
+set chmask_pattern [setting_from_env RACE_CHMASK_CELLS {u_cfg.chmask[*]*}]
 
 set sync_clear  [one_pin $sync_name/RESET_B]
 set sync_output [one_pin $sync_name/Q]
 set abort_d     [one_pin $abort_name/D]
 set abort_clock [one_pin $abort_name/CLK]
-set mask_name   [register_on $mask_net]
-set mask_d      [one_pin $mask_name/D]
-set mask_clock  [one_pin $mask_name/CLK]
+
+# The CHMASK registers, cleared through D, with no clear pin
+set chmask_cells [lsort [lmap cell [get_cells -quiet $chmask_pattern] {get_full_name $cell}]]
+if {[llength $chmask_cells] != 4} {
+  error "$chmask_pattern matches [llength $chmask_cells] registers, not 4"
+}
+foreach name $chmask_cells {
+  set clear [get_pins -quiet $name/RESET_B]
+  if {[llength $clear]} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $clear] -filter "direction == output"]
+    set masters [lsort -unique [lmap pin $drivers {get_property [get_cells -of_objects $pin] ref_name}]]
+    if {$masters ne "sg13g2_tiehi"} {
+      error "$name has its clear pin on [join $masters {, }], so CHMASK is not cleared through D alone"
+    }
+  }
+}
 
 # ----------------------------------------------------------------------
 # Early arrivals
@@ -183,7 +178,7 @@ set mask_clock  [one_pin $mask_name/CLK]
 # Assertion of a reset input has a false hold path in the constraints.
 # It is replaced by a zero minimum delay so that the early arrivals of
 # the assertion are reported, and the assertion is timed through the
-# clear arcs of the synchronizer and the mask registers.
+# clear arc of the synchronizer.
 unset_path_exceptions -hold -from [get_ports {rst_n reg_rst_n}]
 set_min_delay 0 -ignore_clock_latency -from $reset_port
 set sta_preset_clear_arcs_enabled 1
@@ -233,23 +228,23 @@ foreach analysis {max min} {
   set abort($analysis) [reset_path $analysis abort {} [list rise $abort_d] $abort_clock]
 }
 
-for {set bit 0} {$bit < 4} {incr bit} {
-  set chmask_name [register_on [format $next_format $bit]]
-  set chmask_q [one_pin $chmask_name/Q]
-  one_pin $chmask_name/RESET_B
+# The register reset clears a CHMASK bit at the edge that takes its D,
+# and cand_masked takes the cleared bit one edge later. A record of a
+# masked channel escapes only if the abort register misses both edges,
+# so the window is one cycle shorter than the difference of the paths.
+foreach chmask_name $chmask_cells {
+  set chmask_d [one_pin $chmask_name/D]
+  set chmask_clock [one_pin $chmask_name/CLK]
+  set bit [lindex [regexp -inline {\[(\d)\]} $chmask_name] 1]
   foreach analysis {max min} {
-    set mask($analysis) [reset_path $analysis chmask$bit [list -fall_through $chmask_q] \
-      [list fall $mask_d] $mask_clock]
+    set mask($analysis) [reset_path $analysis chmask$bit {} [list fall $chmask_d] $chmask_clock]
   }
 
-  # A record of a masked channel escapes when the mask register takes the
-  # cleared bit at an edge that the abort register misses. The reset can
-  # fall in such a window if it is positive.
   lassign $abort(max) abort_late setup abort_clock_late
   lassign $abort(min) - - abort_clock_early
   lassign $mask(max) mask_late - mask_clock_late
   lassign $mask(min) mask_early hold
-  set same  [expr {($abort_late - $abort_clock_late) - ($mask_late - $mask_clock_late) + $setup + $hold}]
-  set bound [expr {($abort_late - $abort_clock_early) - ($mask_early - $mask_clock_late) + $setup + $hold}]
+  set same  [expr {($abort_late - $abort_clock_late) - ($mask_late - $mask_clock_late) + $setup + $hold - $period}]
+  set bound [expr {($abort_late - $abort_clock_early) - ($mask_early - $mask_clock_late) + $setup + $hold - $period}]
   puts [format "window %s chmask%d same %.4f bound %.4f" $corner $bit $same $bound]
 }

@@ -17,3 +17,11 @@ decks = "routine"
 synth = "build/leine_acq/synth/leine_acq.v"
 def   = "build/leine_acq/flow/leine_acq.def"
 gds   = "build/leine_acq/flow/leine_acq.gds"
+
+# The bench takes twelve runs at most, which the level's own runs fill, so
+# the mask cases run as a bench of their own.
+[[extra_bench]]
+top      = "leine_acq_tb"
+files    = ["tb/leine_acq_tb.sv"]
+plusargs = ["+test=chmask_register", "+test=chmask_channels", "+test=chmask_all", "+test=chmask_running",
+            "+test=chmask_ctrl", "+test=chmask_stall", "+test=chmask_reset"]

@@ -27,3 +27,11 @@ gds   = "build/leine_acq8/flow/leine_acq.gds"
 top      = "leine_acq_case_tb"
 files    = ["tests/leine_acq_case_tb.sv"]
 plusargs = ["+case=template_bank7"]
+
+# The bench takes twelve runs at most, which the level's own runs fill, so
+# the mask cases run as a bench of their own.
+[[extra_bench]]
+top      = "leine_acq_tb"
+files    = ["tb/leine_acq_tb.sv"]
+plusargs = ["+test=chmask_register", "+test=chmask_channels", "+test=chmask_all", "+test=chmask_running",
+            "+test=chmask_ctrl", "+test=chmask_stall", "+test=chmask_reset"]

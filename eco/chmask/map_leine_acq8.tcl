@@ -1,15 +1,0 @@
-# ----------------------------------------------------------------------
-# map_leine_acq8.tcl
-# Channel mask mapped onto spares of leine_acq8
-# ----------------------------------------------------------------------
-
-source [file join [file dirname [info script]] procs.tcl]
-
-# Repeater spacing on the mask nets, in um of Manhattan distance
-set repeater_step 250.0
-
-eco_revision 0
-
-lassign [island_center record] record_x record_y
-set masks [build_chmask $record_x $record_y]
-gate_compare [build_mask_select $masks]
