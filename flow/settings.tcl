@@ -138,16 +138,21 @@ set tie_group_size      8
 set tie_band            20.0
 set setup_margin        0.0
 
-# Spare islands on a grid, moved off the macros, and more where a free
-# point is still farther than the target from every island. The target
-# leaves 10 um below the specification's 150 um for legalization and the
-# raster.
-set spare_pitch         200.0
-set spare_target        140.0
+# Spare islands on a hexagonal grid, moved off the macros, and more where
+# a free point is still farther than the target from every island. The
+# grid alone reaches 132 um. The target leaves 15 um below the
+# specification's 150 um, 5 um held in hand and the rest for legalization
+# and the raster, which took 7.5 um.
+set spare_pitch         240.0
+set spare_target        135.0
 set spare_raster        15.0
 set spare_row_width     40.0
 set spare_flop          sg13g2_sdfrbpq_1
 set spare_diode         sg13g2_antennanp
+
+# REVISION that the base's ties give: 1 on revision B, which has the
+# register map of revision 1. A metal fix raises it from here.
+set base_revision       1
 set spare_gates {
   nand2   sg13g2_nand2_1
   nor2    sg13g2_nor2_1

@@ -104,13 +104,24 @@ proc spare_free_point {x y reach} {
   return ""
 }
 
-# The point of the rows farthest from every island, and that distance
+# The point of the rows farthest from every island, and that distance.
+# The raster takes the core's edges as well, where the farthest points
+# lie.
+proc spare_raster_points {low high raster} {
+  set points [list [expr {$low + 1}]]
+  for {set point [expr {$low + $raster / 2}]} {$point < $high} {incr point $raster} {
+    lappend points $point
+  }
+  lappend points [expr {$high - 1}]
+  return $points
+}
+
 proc spare_farthest_point {centers raster} {
   set box [[ord::get_db_block] getCoreArea]
   set worst -1
   set worst_point ""
-  for {set x [expr {[$box xMin] + $raster / 2}]} {$x < [$box xMax]} {incr x $raster} {
-    for {set y [expr {[$box yMin] + $raster / 2}]} {$y < [$box yMax]} {incr y $raster} {
+  foreach x [spare_raster_points [$box xMin] [$box xMax] $raster] {
+    foreach y [spare_raster_points [$box yMin] [$box yMax] $raster] {
       if {![spare_point_free $x $y 0 0]} {
         continue
       }
@@ -146,15 +157,19 @@ proc spare_grid_centers {} {
   spare_rows_free
   set pitch   [expr {$::spare_pitch * $dbu}]
   set columns [expr {int(ceil(([$box xMax] - [$box xMin]) / $pitch))}]
-  set rows    [expr {int(ceil(([$box yMax] - [$box yMin]) / $pitch))}]
+  set rows    [expr {int(ceil(([$box yMax] - [$box yMin]) / ($pitch * sqrt(3) / 2))) + 1}]
   set width   [expr {double([$box xMax] - [$box xMin]) / $columns}]
-  set height  [expr {double([$box yMax] - [$box yMin]) / $rows}]
+  set height  [expr {double([$box yMax] - [$box yMin]) / ($rows - 1)}]
 
+  # A hexagonal grid: every other row is shifted by half a column and has
+  # its end points on the core edge, and the first and last rows lie on the
+  # core edge, so that the edges are covered as the inside is.
   set centers {}
   for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {round([$box xMin] + ($column + 0.5) * $width)}]
-      set y [expr {round([$box yMin] + ($row + 0.5) * $height)}]
+    set shift [expr {$row % 2 ? 0.0 : 0.5}]
+    for {set column 0} {$column < $columns + ($row % 2)} {incr column} {
+      set x [expr {round(min(max([$box xMin] + ($column + $shift) * $width, [$box xMin] + 1), [$box xMax] - 1))}]
+      set y [expr {round(min(max([$box yMin] + $row * $height, [$box yMin] + 1), [$box yMax] - 1))}]
       set point [spare_free_point $x $y [expr {min($width, $height) / 2}]]
       if {$point ne ""} {
         lappend centers $point

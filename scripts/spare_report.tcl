@@ -31,8 +31,8 @@ if {![file exists $database]} {
 # ----------------------------------------------------------------------
 
 # A metal fix lists the spares that it used, the pins that it connected
-# and the revision bits that it raised. Without the file every spare must
-# be unused and every revision bit 0.
+# and the revision bits that it changed. Without the file every spare must
+# be unused and every revision bit that of the base.
 set used_file [setting_from_env SPARE_USED ""]
 set used            [dict create]
 set used_pins       [dict create]
@@ -247,7 +247,9 @@ puts "and decap (sg13g2_decap_*) cells excluded."
 # 2. Coverage
 # ----------------------------------------------------------------------
 
+# The bound must stay 5 um inside the specification's 150 um.
 set coverage_limit 150.0
+set coverage_hand  5.0
 set raster_step    2.5
 
 # Island centres, the mean of the unused cell centres. An island whose
@@ -404,8 +406,8 @@ puts [format "%-24s %s at %.2f %.2f um" "nearest island" $worst_island \
   [um [lindex $island_center($worst_island) 0]] [um [lindex $island_center($worst_island) 1]]]
 puts [format "%-24s %8.2f um" distance [um $worst]]
 puts [format "%-24s %8.2f um" "sampling margin" [um $margin]]
-puts [format "%-24s %8.2f um  limit %.1f um" "bound" [um $bound] $coverage_limit]
-if {[um $bound] > $coverage_limit} {
+puts [format "%-24s %8.2f um  limit %.1f um, %.1f um in hand" "bound" [um $bound] $coverage_limit $coverage_hand]
+if {[um $bound] > $coverage_limit - $coverage_hand} {
   miss coverage [format "a point near %.1f %.1f um may lie %.1f um from the nearest island" \
     [um [lindex $worst_point 0]] [um [lindex $worst_point 1]] [um $bound]]
 }
@@ -990,7 +992,9 @@ puts "one until a metal fix moves the net. The other cell is unconnected and lie
 puts "within 10 um. Both cells and the driven net are dont_touch."
 if {[dict size $revision_values] > 0} {
   puts "Bits listed in the spare use file ([join [lsort [dict keys $revision_values]] {, }]) take its values, and every"
-  puts "other bit must be 0."
+  puts [format "other bit must be that of the base's REVISION, 0x%02X." $base_revision]
+} else {
+  puts [format "Every bit must be that of the base's REVISION, 0x%02X." $base_revision]
 }
 puts ""
 puts [format "%-4s %-13s %-13s %-11s %-12s %5s %-40s %9s" bit driver opposite net load value "read register" "distance"]
@@ -1027,7 +1031,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set driver [lindex $driving 0]
   set idle [expr {$driver eq $synthesized ? $opposite : $synthesized}]
   set value [expr {[[$driver getMaster] getName] eq "sg13g2_tiehi"}]
-  set expected_value [expr {[dict exists $revision_values $bit] ? [dict get $revision_values $bit] : 0}]
+  set expected_value [expr {[dict exists $revision_values $bit] ? [dict get $revision_values $bit] : ($base_revision >> $bit) & 1}]
   if {$value != $expected_value} {
     miss revision "revision bit $bit is driven by [$driver getName] ([[$driver getMaster] getName]), expected value $expected_value"
   }
