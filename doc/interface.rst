@@ -296,7 +296,7 @@ The reset column gives the value after the reset named in the last column.
    0x00          ID          RO      0x4C41_0000 + LANES  none      [31:16] 0x4C41, [15:8] REVISION, [3:0] LANES built
                                      (revision 0),
                                      0x4C41_0100 + LANES
-                                     (revision 1)
+                                     (revision 1 and B)
    0x01          CTRL        RW      0                    register  [0] ENABLE, [1] UPDATE
    0x02          STATUS      RO/W1C  see next table       see next  Status and sticky flags
    0x03          LANE_EN     RW      2^LANES - 1          register  [7:0] bit i enables built lane i
@@ -305,7 +305,7 @@ The reset column gives the value after the reset named in the last column.
    0x06          BIN_STEP    RW      0                    register  [23:0] bin step, 2^-24 turn a sample
    0x07          RATE_STEP   RW      0                    register  [23:0] rate step, 2^-24 turn a sample squared
    0x08          THRESHOLD   RW      0x7FFF_FFFF          register  [30:0] record threshold on the metric
-   0x09          CHMASK      RW      0                    register  [3:0] record mask, bit c for channel c. Revision 1 only
+   0x09          CHMASK      RW      0                    register  [3:0] record mask, bit c for channel c. Revision 1 and B
    0x10          CANDIDATES  RO      0                    core      [15:0] candidates completed, wraps
    0x11          RECORDS     RO      0                    core      [15:0] records taken on the detection link, wraps
    0x12          DISCARDS    RO      0                    core      [15:0] windows discarded by the loader, wraps
@@ -314,23 +314,27 @@ The reset column gives the value after the reset named in the last column.
    0x40 to 0x67  TEMPLATE    RW      0                    register  [7:0] reference I, [15:8] reference Q, signed
    ============  ==========  ======  ===================  ========  =========================================================
 
-REVISION is the metal revision of the layout. It is 0 in every full-mask
-release and is raised by one with each metal-only fix, which changes no
-other field, so software can tell the fixes apart. Its value is a constant
+REVISION names the register map. It was 0 in releases 1.0 to 1.2 and is
+raised by one with each metal-only fix, which changes no other field, so
+software can tell the fixes apart. Revision B, the second full-mask base
+(release 2.0), has the register map of revision 1 and reads 1, and its
+first metal fix will read 2. The receiver ASIC tells its mask sets apart
+by its own ID code. Its value is a constant
 of the layout and no reset changes it. Bits [7:4] read 0. The ID values of
 the two levels are given in the next table.
 
 .. table:: ID values
 
    ==============  =====  ============  ============
-   Level           LANES  Revision 0    Revision 1
+   Level           LANES  Revision 0    Revision 1, B
    ==============  =====  ============  ============
    ``leine_acq``   6      0x4C41_0006   0x4C41_0106
    ``leine_acq8``  8      0x4C41_0008   0x4C41_0108
    ==============  =====  ============  ============
 
-Revision 0 covers the layouts of releases 1.0 to 1.2, and revision 1 is
-release 1.3, which adds CHMASK (section 7.6). On a revision 0 part address
+Revision 0 covers the layouts of releases 1.0 to 1.2, revision 1 is
+release 1.3, which adds CHMASK (section 7.6), and revision B is release
+2.0, which carries it in its base. On a revision 0 part address
 0x09 is undefined, so it reads 0 and ignores writes.
 
 TEMPLATE entry k, for k from 0
@@ -451,7 +455,7 @@ record of that reset.
 7.6 Channel record mask
 -----------------------
 
-CHMASK (revision 1) stops the records of chosen channels while the others
+CHMASK (revision 1 and B) stops the records of chosen channels while the others
 go on, for example of a channel held by interference whose false
 detections would flood the demodulators. Bit c belongs to channel tag c of
 the sample stream. CHMASK is not a setting and has no shadow. A write
@@ -503,10 +507,12 @@ and the next may start. When the bit of a waiting candidate's channel is
 set, the candidate ends without its record by the rule above, and IDLE
 returns to 1.
 
-A register reset sets CHMASK to 0 at once and abandons the running
-candidate (section 10.1). The cleared bit reaches the candidate's end one
-``clk`` cycle later, no earlier than the abandon, so a masked candidate
-that the reset meets gives no record. A core reset keeps CHMASK and loses
+A register reset abandons the running candidate (section 10.1) and
+clears CHMASK. On revision 1 the clear acts at once, and on revision B at
+the first ``clk`` edge of the reset, the edge of the abandon. Either way
+the cleared bit reaches the candidate's end one ``clk`` cycle after the
+abandon at the earliest, so a masked candidate that the reset meets gives
+no record. A core reset keeps CHMASK and loses
 the running candidate, and the mask decides the ends of later candidates
 as before. After both resets CHMASK is 0.
 
@@ -719,6 +725,8 @@ which is ten ``clk`` cycles. The testbench uses this length.
 
 Assertion is asynchronous in both domains, so any pulse that reaches the
 flip-flops clears them, and the logic needs no minimum length of its own.
+The one exception is CHMASK on revision B, which the register reset clears
+at a ``clk`` edge, so ``clk`` must run while ``reg_rst_n`` is low.
 The minimum is a margin set by the slower clock. A pulse of two ``reg_clk``
 periods spans at least two rising edges of ``reg_clk`` and ten of ``clk``.
 A reset that meets a clock edge at assertion is therefore still held over

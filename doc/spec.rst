@@ -622,6 +622,10 @@ Release 1.3 changes no file in rtl/. Its channel record mask is a patch
 applied to a copy of the RTL and made in metal and vias on the 1.2 base
 of each level, as revision 1 (section 18).
 
+Revision B (release 2.0, section 19) is a new base of all layers. Its RTL
+carries the channel record mask of revision 1, with CHMASK cleared
+through D, and the clock gates of section 19.3.
+
 
 15. Sign-off
 ============
@@ -777,12 +781,22 @@ Function, ports, outlines, clocks, budgets and limits are those of release
 17.1 Spare islands
 ------------------
 
-Spare cells stand in islands on a grid of 200 um pitch over the core. A
-grid point that falls on a macro or its halo moves to the nearest point of
-the rows within half a pitch, and is dropped where there is none. Islands
-are then added at the row point farthest from any island until none is
-farther than 140 um. The 10 um left below the limit of 150 um covers
-legalization and the 15 um raster of the search. Three more islands stand
+Spare cells stand in islands on a hexagonal grid over the core, with
+rows 193.7 um apart and points 232.7 um apart along a row on
+``leine_acq``, and 202.9 um and 225.0 um on ``leine_acq8`` (a pitch of
+240 um fitted to the core).
+Every other row is shifted by half a point and ends on the core edges, and
+the first and last rows lie on the core edges, so that the grid alone
+leaves no point farther than about 132 um from an island. A grid point
+that falls on a macro or its halo moves to the nearest point of the rows
+within half a pitch, and is dropped where there is none. Islands are then
+added at the row point farthest from any island until none is farther
+than 135 um, with the core edges in the search. The 15 um left below the
+limit of 150 um hold the 5 um that revision B keeps in hand and cover
+legalization and the 15 um raster of the search. Releases 1.2 and 1.3
+had a square grid of 200 um pitch, a target of 140 um and a search that
+missed the strip along the core edges, which left the six-lane level
+1.6 um inside the limit (design review, round 6, case G5). Three more islands stand
 at the centre of the registers of ``cfg_regs``, of the peak detector's
 record push (``d_data``, the record queue and ``records_waiting``) and of
 ``reg_port``. The islands are made after the first global placement, held
@@ -1212,3 +1226,97 @@ checks each used spare against the stage's list of used spares and holds
 the unused ones to the rules of section 17.1. The timing, power and
 sign-off results of both revision-1 layouts and the comparison of their
 LEF with the base's are recorded in runs/rev1_1.3.rst. No timing or power figure of revision 1 is given here.
+
+
+19. Revision B
+==============
+
+Revision B of both levels is a new base of all layers for the second mask
+set of the receiver ASIC. It carries the channel record mask of revision 1
+in its RTL and draws less power, above all while it waits for candidates.
+Function, register map, ports, outline, pins, clocks, modes, budgets and
+limits are those of revision 1, so revision B is a drop-in for it. rtl/,
+tb/ and model/ describe revision B. The patch folder eco/chmask is no
+longer built, and releases 1.2 and 1.3 are rebuilt from their release
+commit (section 19.5).
+
+19.1 Function
+-------------
+
+Revision B gives exactly what revision 1 gives at the ports and in the
+registers (section 18.1, and the Leine-ACQ interface document, section
+7.6). ``CHMASK`` is at 0x09 in ``cfg_regs``, ``mask_channel`` and
+``cand_masked`` are in the peak detector, and the revision ties give
+REVISION 1, so ID reads 0x4C41_0106 on ``leine_acq`` and 0x4C41_0108 on
+``leine_acq8``. REVISION names the register map, not the mask set. The
+first metal fix of revision B takes 2, and the receiver ASIC tells the two
+mask sets apart by its own ID code. The testbench is revision 1's, with
+its seven mask cases, and the model takes CHMASK as an argument.
+
+19.2 Deciding cycle
+-------------------
+
+The register reset clears ``CHMASK`` through its D input, at the first
+``clk`` edge at which ``cfg_rst_n`` is low. The sequencer takes the abort
+of a running candidate (``scan_abort``) from the same ``cfg_rst_n`` at the
+same edge, and ``cand_masked`` takes the cleared bit one edge later, so
+the abort leads the cleared mask by one clock in the RTL. In revision 1
+the clear went through the clear pins of the mask registers, and the
+order rested on the delays of the mask nets of the metal fix (section
+18.2).
+
+A record of a masked channel could escape only if ``scan_abort`` missed
+both the edge that takes a ``CHMASK`` bit's clear and the next one. With
+d the delay from the synchronizer's RESET_B to each D pin and c the clock
+arrival at each register, this needs the window
+
+    W = (d_abort - c_abort) - (d_chmask - c_chmask) + t_setup(scan_abort) + t_hold(chmask) - T
+
+to be positive, where T is the 8 ns period. ``make reset-race`` times W on
+the routed layout at the slow and fast corners, with the bound that takes
+the abort path and the clock of ``CHMASK`` late and the other two early.
+The register reset must span at least one ``clk`` edge to clear the mask,
+which the minimum length of the Leine-ACQ interface document, section
+10.3, gives ten times over.
+
+19.3 Clock gates
+----------------
+
+The gates of revision B are added in a later step of this release, and
+this section is completed with them.
+
+19.4 Power
+----------
+
+The workload figure is sign-off's ``power_mw`` on the workload test. The
+idle figure comes from the project's own power script at the slow corner
+in func mode, with the activity of an idle bench: the block configured,
+every built lane on, no window offered, ``d_ready`` high and the register
+port quiet, over 20,000 cycles from 1,000 cycles after the last record.
+Both are measured on revision 1 of each level, and then on revision B in
+the same way, by unit and by kind of cell. The targets are given in the
+next table.
+
+.. table:: Power targets of revision B
+
+   ==============  =========================  ============================
+   Level           Workload                   Idle
+   ==============  =========================  ============================
+   ``leine_acq``   <= 135.6 mW, 93% of 145.8  <= 35% of revision 1's idle
+   ``leine_acq8``  <= 183.6 mW, 95% of 193.3  <= 35% of revision 1's idle
+   ==============  =========================  ============================
+
+19.5 Revision A
+---------------
+
+Releases 1.2 and 1.3 are revision A and its metal fix. They are built from
+their release commit ``240d694``, because rtl/ and tb/ now describe
+revision B. ``make rev-a LEVEL=...`` exports that commit into
+build/revision_a/LEVEL, builds there the level's 1.2 base and its
+revision 1 with eight threads, the count of the release, and checks each
+routed DEF against the SHA-256 of its release record
+(runs/LEVEL_1.2_def.sha256 and runs/LEVEL_1.3_rev1_def.sha256). Their
+sign-off is not run again. It stands as recorded in runs/release_1.2.rst
+and runs/release_1.3.rst, and the 1.2 base no longer passes the testbench
+of this tree, which expects CHMASK.
+
