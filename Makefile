@@ -497,6 +497,63 @@ power-corners:
 	  openroad -no_init -threads 2 -exit scripts/power_corners.tcl
 
 # ----------------------------------------------------------------------
+# Idle power and gated clock edges
+# ----------------------------------------------------------------------
+
+# A routed layout folder (leine_acq.def) and the sign-off run of that
+# same layout, the level's own by default. The idle window is 20,000 clk
+# cycles of 8 ns.
+POWER_DESIGN_DIR ?= $(FLOW_OUT)
+IDLE_SIGNOFF     := $(or $(SIGNOFF_OUT),$(SIGNOFF_DIR))
+IDLE_DIR         ?= $(BUILD)/idle
+IDLE_FAULT_GATE  ?= u_lane_gate[0].u_cell
+IDLE_WINDOW_NS   := 160000
+IDLE_ACTIVITY    := $(IDLE_DIR)/activity.txt
+POWER_TABLE      ?= $(IDLE_SIGNOFF)/power/instances.tsv
+BREAKDOWN_OUT    ?= $(IDLE_DIR)/breakdown_workload.txt
+LAYOUT_LEFS      := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                    $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+                    $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+.PHONY: idle-sim idle-edges idle-edges-fault power-idle power-breakdown
+
+# The edge table and its verdict come from the same run as the activity.
+$(IDLE_ACTIVITY): $(POWER_DESIGN_DIR)/leine_acq.def tests/idle_tb.sv scripts/idle_sim.tcl scripts/vcd_activity.py
+	rm -f $@
+	IDLE_DESIGN=$< IDLE_OUT=$(IDLE_DIR)/sim NETLIST_SIM="$(NETLIST_SIM)" \
+	  openroad -no_init -threads 1 -exit scripts/idle_sim.tcl
+	$(PYTHON) scripts/vcd_activity.py $(IDLE_DIR)/sim/idle.vcd --scope idle_tb.dut \
+	  --window-ns $(IDLE_WINDOW_NS) --out $@.new
+	mv $@.new $@
+
+idle-sim idle-edges: $(IDLE_ACTIVITY)
+	grep -h "^IDLE PASS" $(IDLE_DIR)/sim/idle_sim.log
+
+# Passes only when the edge count fails on a copy of the netlist with the
+# named gate's enable tied to 1.
+idle-edges-fault: $(POWER_DESIGN_DIR)/leine_acq.def
+	IDLE_DESIGN=$< IDLE_OUT=$(IDLE_DIR)/fault IDLE_FAULT_GATE='$(IDLE_FAULT_GATE)' NETLIST_SIM="$(NETLIST_SIM)" \
+	  openroad -no_init -threads 1 -exit scripts/idle_sim.tcl
+
+# The activity is simulated on the layout folder's DEF and applied to the
+# sign-off run's database, so both must hold the same layout.
+power-idle: $(IDLE_ACTIVITY)
+	cmp -s $(POWER_DESIGN_DIR)/leine_acq.def $(IDLE_SIGNOFF)/layout/final.def \
+	  || { echo "$(IDLE_SIGNOFF) is not the sign-off run of $(POWER_DESIGN_DIR)"; exit 1; }
+	SIGNOFF_OUT=$(IDLE_SIGNOFF) IDLE_ACTIVITY=$(IDLE_ACTIVITY) POWER_OUT=$(IDLE_DIR)/power \
+	  openroad -no_init -threads 2 -exit scripts/power_idle.tcl
+	$(PYTHON) scripts/power_breakdown.py --table $(IDLE_DIR)/power/instances.tsv \
+	  --def $(IDLE_SIGNOFF)/layout/final.def --lef $(LAYOUT_LEFS) --clock clk --clock reg_clk \
+	  --title "Idle power of $(LEVEL), $(IDLE_DIR)/power/instances.tsv" --out $(IDLE_DIR)/breakdown_idle.txt
+
+# Any per-instance table of a layout, the sign-off run's workload table by
+# default
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --table $(POWER_TABLE) \
+	  --def $(IDLE_SIGNOFF)/layout/final.def --lef $(LAYOUT_LEFS) --clock clk --clock reg_clk \
+	  --title "Power of $(LEVEL), $(POWER_TABLE)" --out $(BREAKDOWN_OUT)
+
+# ----------------------------------------------------------------------
 # Integration
 # ----------------------------------------------------------------------
 
