@@ -37,9 +37,9 @@ endef
 # Simulation
 # ----------------------------------------------------------------------
 
-# $(1) sources, $(2) kit models, $(3) seed
+# $(1) sources, $(2) kit models, $(3) seed; the lane count comes from LEVEL
 define run_bench
-	$(SIMULATOR) sim $(1) $(foreach model,$(2),-v $(model)) --top leine_acq_tb --seed $(3)
+	$(SIMULATOR) sim -D $(LANE_DEFINE) $(1) $(foreach model,$(2),-v $(model)) --top leine_acq_tb --seed $(3)
 endef
 
 # ----------------------------------------------------------------------
