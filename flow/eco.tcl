@@ -169,6 +169,54 @@ check_placement
 detailed_route -first_nets [lmap net $tapered {$net getName}] -output_drc $flow_out/eco_drc.rpt -verbose 1
 set still [tapered_trunks [trunk_nets] $trunk_widths]
 puts "eco: [llength $still] trunk nets tapered after the route: [lmap net $still {$net getName}]"
+
+# A net that the router tapers again jogs beside a grid via or stripe
+# that leaves no room for the wide wire (leine_acq, 0.8 um from a Metal5
+# grid via). Each narrow run is fenced, 0.3 um round it on its layer, the
+# net is routed again around the fences, and the fences are removed.
+proc narrow_runs {net widths} {
+  set iterator [odb::dbWireShapeItr]
+  set shape    [odb::dbShape]
+  set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
+  set runs {}
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia] || [$iterator isPatch]} {
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    if {![dict exists $widths $layer]} {
+      continue
+    }
+    set narrow [expr {min([$shape getDX], [$shape getDY])}]
+    set length [expr {max([$shape getDX], [$shape getDY])}]
+    if {$narrow < [dict get $widths $layer] && $length > $dbu / 2} {
+      lappend runs [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $runs
+}
+
+if {[llength $still]} {
+  set tech   [ord::get_db_tech]
+  set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+  set fences {}
+  foreach net $still {
+    foreach run [narrow_runs $net $trunk_widths] {
+      lassign $run layer x0 y0 x1 y1
+      puts "eco: fence on $layer at [expr {double($x0) / [$block getDbUnitsPerMicron]}] [expr {double($y0) / [$block getDbUnitsPerMicron]}] um for [$net getName]"
+      lappend fences [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -first_nets [lmap net $still {$net getName}] -output_drc $flow_out/eco_drc.rpt -verbose 1
+  foreach fence $fences {
+    odb::dbObstruction_destroy $fence
+  }
+  set still [tapered_trunks [trunk_nets] $trunk_widths]
+  puts "eco: [llength $still] trunk nets tapered after the fenced route: [lmap net $still {$net getName}]"
+}
 check_antennas -report_file $flow_out/eco_antenna.rpt
 
 save_stage eco
