@@ -423,8 +423,8 @@ wire-diff: eco-patch
 
 # Releases 1.2 and 1.3 (revision A and its metal fix) are rebuilt from
 # their release commit, exported into the build folder, and each routed
-# DEF is held to the SHA-256 of its release record. The results depend on
-# the thread count, so the release's count is fixed here.
+# DEF is held to the SHA-256 of its release record. The thread count is
+# fixed at that of the release's make signoff runs.
 REVA_COMMIT  := 240d694
 REVA_THREADS := 8
 REVA_DIR     := build/revision_a/$(LEVEL)
@@ -575,5 +575,5 @@ signoff:
 	$(MAKE) scan-sim x-sim NETCHECK_DESIGN=$(FLOW_OUT)/leine_acq.def
 	$(MAKE) route-check reset-race THREADS=$(THREADS)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); \
-	  verdict=$$?; $(MAKE) aged-timing timing-record power-corners views views-check THREADS=$(THREADS) \
+	  verdict=$$?; $(MAKE) aged-timing timing-record power-corners power-idle views views-check THREADS=$(THREADS) \
 	  && exit $$verdict

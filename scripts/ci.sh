@@ -33,6 +33,32 @@ step() {
   grep -E "^(SIGNOFF|FIGURE|[a-z_]+:.*(FAIL|fail))" "$LOG_DIR/$name.log" | tail -15 || true
 }
 
+# A long single-thread step runs beside the others. Its tally is taken
+# by step_join, and a step that never ends counts as failed there.
+declare -A async_pids async_starts
+step_async() {
+  local name="$1"
+  shift
+  echo "=== $name (in the background)"
+  async_starts[$name]=$SECONDS
+  ( "$@" > "$LOG_DIR/$name.log" 2>&1 ) &
+  async_pids[$name]=$!
+}
+
+step_join() {
+  local name="$1"
+  echo "=== $name (joined)"
+  if [ -n "${async_pids[$name]:-}" ] && wait "${async_pids[$name]}"; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - async_starts[$name])) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - ${async_starts[$name]:-$SECONDS})) s"
+    tail -25 "$LOG_DIR/$name.log" 2>/dev/null
+  fi
+}
+
 # ----------------------------------------------------------------------
 # Model and view
 # ----------------------------------------------------------------------
@@ -57,6 +83,7 @@ for level in leine_acq leine_acq8; do
   step "$level.reset_values" make x-sim LEVEL=$level
   step "$level.routing" make finish LEVEL=$level THREADS="$THREADS"
   step "$level.route_results" make route-check LEVEL=$level
+  step_async "$level.idle_edges" make idle-edges LEVEL=$level
   step "$level.trunks" make trunk-report LEVEL=$level THREADS="$THREADS"
   step "$level.clock_tree" make clock-report LEVEL=$level THREADS="$THREADS"
   step "$level.spares" make spare-report LEVEL=$level THREADS="$THREADS"
@@ -64,6 +91,10 @@ for level in leine_acq leine_acq8; do
   step "$level.reset_race" make reset-race LEVEL=$level THREADS="$THREADS"
   step "$level.views" make views LEVEL=$level THREADS="$THREADS"
   step "$level.view_models" make views-check LEVEL=$level THREADS="$THREADS"
+done
+
+for level in leine_acq leine_acq8; do
+  step_join "$level.idle_edges"
 done
 
 step layer_diff_faults "${PYTHON_EXE:-/opt/eda/bin/python3}" tests/faults/layer_diff_bad.py --base build/leine_acq/flow/leine_acq.gds
