@@ -339,5 +339,77 @@ row names a make target, the run's result belongs in runs/rev1_1.3.rst.
    |      |                                          |          |                                          | must fail                |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------+
 
+6. Round 6, revision B
+======================
+
+Revision B, the new base of release 2.0 with the channel record mask in
+its RTL and clock gates for power, was reviewed in one round against the
+statement of work, the released RTL, the reset-race analysis of revision
+1, the locked testbench and the per-instance power of the 1.3 sign-off
+run. The findings are listed in the table below.
+
+.. table:: Round 6
+
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | Case | Failing case                             | Severity | Fix, or reason for none                  | Covered by               |
+   +======+==========================================+==========+==========================================+==========================+
+   | G1   | The power targets asked for more than    | high     | Workload power at most 93% of revision   | Revision 1 measured by   |
+   |      | the planned gates can remove. The lanes  |          | 1's on leine_acq and 95% on leine_acq8,  | unit and kind, workload  |
+   |      | already close their gates between        |          | idle power at most 35% of revision 1's   | and idle, on the rebuilt |
+   |      | candidates, and the workload keeps       |          | idle figure. The means no longer count   | release 1.3 layouts of   |
+   |      | lanes, crossbar and banks busy in about  |          | on the lanes and add the sequencer's     | both levels              |
+   |      | 98% of its cycles, so what it clocks for |          | counters and broadcast registers while   | (runs/power_rev1.rst).   |
+   |      | nothing is the peak detector, cfg_regs   |          | idle.                                    | Revision B's measurement |
+   |      | and their share of the tree, 18.4 mW at  |          |                                          | with its gates is not    |
+   |      | most. The idle target of 25% left about  |          |                                          | made, because the gates  |
+   |      | 8 mW for the trunk, sequencer, loader,   |          |                                          | are not in this tree     |
+   |      | bridge and over 200 ungated spare        |          |                                          | (specification, section  |
+   |      | flip-flops.                              |          |                                          | 19.3)                    |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | G2   | Gate enables that follow a unit's busy   | high     | A gate is open in every cycle in which   | Open. A first gated RTL  |
+   |      | phase miss the edges at both ends: a     |          | revision 1 would change any register     | passed the locked        |
+   |      | record pushed into an empty queue is     |          | behind it, the pulse-clearing edge, the  | testbench on both        |
+   |      | lost, RECORDS counts up every cycle      |          | candidate start and the push and pop of  | levels, but its proof    |
+   |      | after a pop, CANDIDATES runs away after  |          | a record included, with the enable taken | (G4) ended without a     |
+   |      | a scan, and CLIPPED reads 4 for three    |          | as the registered next state of that     | verdict, so it is not in |
+   |      | clipped candidates.                      |          | condition. Pulse and event registers     | this tree                |
+   |      |                                          |          | stay on clk.                             |                          |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | G3   | On revision 1 no masked record escapes a | high     | The register reset clears CHMASK through | make reset-race on both  |
+   |      | register reset only because the reset    |          | its D input, so the abort leads the      | revision-B layouts       |
+   |      | window is negative, by 97 ps on          |          | cleared mask by one clock by design.     | (bound -6.9 ns or less,  |
+   |      | leine_acq at the fast corner, a margin   |          | make reset-race times the new window on  | runs/reset_race_LEVEL.tx |
+   |      | that comes from the long mask nets of    |          | each layout.                             | t), which fails on the   |
+   |      | the metal fix. Placed normally, the mask |          |                                          | revision-1 layout, whose |
+   |      | path gets shorter and the window can     |          |                                          | CHMASK registers clear   |
+   |      | open.                                    |          |                                          | through their clear      |
+   |      |                                          |          |                                          | pins; the mask cases of  |
+   |      |                                          |          |                                          | the locked testbench,    |
+   |      |                                          |          |                                          | register reset included, |
+   |      |                                          |          |                                          | in the coverage and      |
+   |      |                                          |          |                                          | mutant runs of both      |
+   |      |                                          |          |                                          | levels; the reset-value  |
+   |      |                                          |          |                                          | simulation               |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | G4   | A bench that watches gated clocks must   | high     | The equivalence checker proves the       | The edge count of        |
+   |      | read internal nets, which sign-off's     |          | synthesized netlist equal to revision    | tests/idle_tb.sv on      |
+   |      | bench rules forbid, the locked testbench |          | 1's patched RTL, each clock gate read as | revision 1 and revision  |
+   |      | has no run to spare, and a gate that     |          | a load enable. The idle power simulation | B of both levels, seen   |
+   |      | misses an edge shows only where the      |          | counts each gated clock's edges and      | to fail with             |
+   |      | bench happens to read a counter.         |          | fails on a gate that should be closed    | u_lane_gate[0] tied open |
+   |      |                                          |          | and is not.                              | (runs/power_rev1.rst).   |
+   |      |                                          |          |                                          | The proof is open: it    |
+   |      |                                          |          |                                          | ended without a verdict  |
+   |      |                                          |          |                                          | in every mode tried, and |
+   |      |                                          |          |                                          | so did its fault copy    |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | G5   | leine_acq measured 146.4 um against the  | medium   | Islands on a hexagonal grid with rows on | The spare report of both |
+   |      | 150 um bound with the islands of section |          | the core edges, added to 135 um with the | revision-B layouts,      |
+   |      | 14, so a bound met by 5 um fails with    |          | core edges searched. The spare report    | 139.6 um and 139.9 um;   |
+   |      | the same islands.                        |          | fails a bound within 5 um of 150 um.     | the same report fails    |
+   |      |                                          |          |                                          | the release 1.3 six-lane |
+   |      |                                          |          |                                          | base at 148.65 um        |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+
 A later change of the architecture is reviewed in the same way, and its
 findings are added here as a new round.

@@ -1282,8 +1282,27 @@ which the minimum length of the Leine-ACQ interface document, section
 19.3 Clock gates
 ----------------
 
-The gates of revision B are added in a later step of this release, and
-this section is completed with them.
+The RTL of this tree has the lane gates alone, as revision 1 has. The
+gates of revision B are each an ``sg13g2_slgcp_1`` behind ``clock_gate``
+with its test enable on ``scan_en``. A gate must be open in every cycle in
+which revision 1 would change any register behind it, the edge that
+clears a pulse, the candidate start and the push and pop of a record
+included, and its enable is a register that holds the next cycle's value
+of that condition. Pulse and event registers stay on ``clk``. The
+equivalence checker must prove the synthesized netlist equal to revision
+1's patched RTL, with each gate read as the load enable of its
+flip-flops, before the gates enter rtl/.
+
+A first set of gates (the peak detector's scan control and record queue,
+the crossbar, the sequencer's counters and broadcast registers, and the
+settings, shadow and template registers of ``cfg_regs``) passed the
+testbench on both levels, but the proof ended without a verdict in every
+mode of the checker, so the set is not in this tree. Two groups cannot be
+gated under the rule above at all. The peak detector's bank word,
+squares, metrics and leaders (1,324 flip-flops) and the banks' sums load
+in every cycle from the banks' capture flip-flops, whose value changes
+with every read of the lanes, so revision 1 changes them in nearly every
+cycle of the workload.
 
 19.4 Power
 ----------
@@ -1313,7 +1332,7 @@ Releases 1.2 and 1.3 are revision A and its metal fix. They are built from
 their release commit ``240d694``, because rtl/ and tb/ now describe
 revision B. ``make rev-a LEVEL=...`` exports that commit into
 build/revision_a/LEVEL, builds there the level's 1.2 base and its
-revision 1 with eight threads, the count of the release, and checks each
+revision 1 with eight threads, as the release's ``make signoff`` did, and checks each
 routed DEF against the SHA-256 of its release record
 (runs/LEVEL_1.2_def.sha256 and runs/LEVEL_1.3_rev1_def.sha256). Their
 sign-off is not run again. It stands as recorded in runs/release_1.2.rst

@@ -87,6 +87,9 @@ figure. The record of each run is named in the last column.
    71   f0e1cda     6      extra DRC  -         -          -         -          0     -           release_1.3.rst
    72   4fa9684     8      extra DRC  -         -          -         -          0     -           release_1.3.rst
    73   4fa9684     6      extra DRC  -         -          -         -          0     -           release_1.3.rst
+   74   411bf82     6      sign-off   +0.187    0          +0.081    -          0     3.191       revision_b.rst
+   75   41919d8     8      sign-off   +0.212    0          +0.075    -          0     3.518       revision_b.rst
+   76   41919d8     6      sign-off   +0.187    0          +0.081    -          0     3.191       revision_b.rst
    ===  ==========  =====  =========  ========  =========  ========  =========  ====  ==========  ======================
 
 Area is the placed design area (standard cells and macros), from the layout
@@ -148,3 +151,11 @@ Runs 66 to 69 are the sign-off runs inside ``make signoff`` of each level
 from a clean clone of ``2dd37f4`` (base, then revision 1), and runs 70 to
 73 the kit's extra DRC rules on the 1.2 bases and the revision-1 layouts,
 in the work tree on the same DEFs, with the markers in the DRC column.
+
+Runs 74 to 76 are whole sign-off runs of the first revision-B layouts,
+with the mask in the RTL and the new spare islands but no new clock gate,
+and runs 75 and 76 ran with --record. Run 74 failed only the record
+check against the revision-1 figures. The rebuild of revision A from its
+release commit, and the power of revision 1 by unit and kind, are in
+revision_a.rst and power_rev1.rst.
+
