@@ -900,10 +900,11 @@ to stop the records of any of the four channels without stopping the
 others, on parts already built. The change is therefore made in the metal
 and via masks alone, by the metal-only ECO stage on the release 1.2 base
 of each level. The register and what software sees are specified in the
-Leine-ACQ interface document, section 7.6. The 1.2 bases stay buildable
-and signed off as they are. rtl/, tb/ and flow/ keep the state of the
-base, and the change is the patch folder eco/chmask, which make applies to
-a copy (Metal-only ECO patches, section 1).
+Leine-ACQ interface document, section 7.6. The change was the patch folder
+eco/chmask, which make applied to a copy (Metal-only ECO patches, section
+1). Since revision B (section 19) rtl/ and tb/ carry the mask, and
+revision 1 and its 1.2 base are built from the release commit
+``240d694`` (section 19.5), whose targets are those of section 18.5.
 
 18.1 Logic
 ----------
