@@ -403,9 +403,12 @@ sign-off holds the outline, pins and pin order to the base's routed DEF.
 The comparison of the revision-1 LEF with the base's is recorded in
 runs/rev1_1.3.rst, with the timing and power of both revision-1 layouts.
 
-The views of revision 1 are built by ``make rev1-views LEVEL=name`` into
+The views of revision 1 were built by ``make rev1-views LEVEL=name`` into
 build/name/rev1/views, with their manifest and the check of their timing
-models against the netlist. They follow the table above. A chip that takes
+models against the netlist. That target is in the release commit
+``240d694``, from which ``make rev-a`` rebuilds revision 1 in
+build/revision_a/name. The views of this tree's ``make views`` are those
+of revision B, which is not released. They follow the table above. A chip that takes
 revision 1 takes the new views of the level that it carries and redoes
 its metal fill over the block.
 
