@@ -162,7 +162,18 @@ the gates of the set hold about 1,840 of the 11,018 flip-flops of
 ``leine_acq``, far from what the workload target needs.
 
 
-5. Not run
+5. Clean clone
+==============
+
+A rehearsal of CI on a clean clone of ``7a393eb`` passed every step of
+``leine_acq`` from the model check to the reset race (function 807 s,
+routing, trunks, clock tree, spares, equivalence 85 s, reset race
+310 s), and its routed DEF was equal, byte for byte, to that of run 76.
+It was stopped at the views of ``leine_acq``, so the rest of CI was not
+rehearsed.
+
+
+6. Not run
 ==========
 
 The kit's extra DRC rules, the views and their check, the ECO trial on
