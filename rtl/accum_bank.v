@@ -16,7 +16,9 @@ module accum_bank (
     input  wire        scan_ren,
     input  wire [8:0]  scan_addr,
     output reg  [31:0] dout_q,
-    output reg         clip_seen
+    output reg         clip_seen,
+    input  wire        rmw_clk_en,
+    input  wire        scan_en
 );
 
 localparam signed [16:0] SUM_MAX = 17'sd32767;
@@ -77,7 +79,24 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk) begin
+// ----------------------------------------------------------------------
+// Clock gate
+// ----------------------------------------------------------------------
+
+// u_rmw_gate clocks the product and address stages, which only copy the
+// crossbar's registers. The valid chain, the capture flip-flops, the sums
+// and the macro stay on clk. The capture flip-flops follow DOUT, and the
+// macro's clock pins and its capture flip-flops share one tree branch.
+wire rmw_clk;
+
+clock_gate u_rmw_gate (
+    .clk     (clk),
+    .enable  (rmw_clk_en),
+    .scan_en (scan_en),
+    .gclk    (rmw_clk)
+);
+
+always @(posedge rmw_clk) begin
     hold_addr  <= in_addr;
     hold_first <= in_first;
     hold_i     <= in_i;
@@ -125,9 +144,11 @@ reg [8:0]  sum_addr;
 reg [15:0] sum_i;
 reg [15:0] sum_q;
 
-always @(posedge clk) begin
+always @(posedge rmw_clk) begin
     sum_addr <= add_addr;
+end
 
+always @(posedge clk) begin
     if (over_i) begin
         sum_i <= SUM_MAX[15:0];
     end else if (under_i) begin

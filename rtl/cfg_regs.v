@@ -9,6 +9,7 @@ module cfg_regs #(
   input  wire        cfg_rst_n,
   input  wire        core_rst_n,
 
+  input  wire        acc_start,
   input  wire        acc_valid,
   input  wire        acc_write,
   input  wire [7:0]  acc_addr,
@@ -39,7 +40,9 @@ module cfg_regs #(
   input  wire        record_taken,
   input  wire        window_discarded,
   input  wire        candidate_clipped,
-  input  wire        candidate_abandoned
+  input  wire        candidate_abandoned,
+
+  input  wire        scan_en
 );
 
   // ----------------------------------------------------------------------
@@ -123,8 +126,53 @@ module cfg_regs #(
   reg  [30:0] threshold_shadow;
   reg  [7:0]  lane_en_reg;
   wire        update_copy;
+  wire        update_next;
 
   assign update_copy = update_pending && idle;
+  assign update_next = !update_copy && (update_pending || (write_ctrl && acc_wdata[1]));
+
+  // ----------------------------------------------------------------------
+  // Clock gates
+  // ----------------------------------------------------------------------
+  // u_cfg_gate_write clocks the shadow settings and the template, which
+  // change only on an accepted write. A write is carried out in a cycle
+  // with acc_valid, which the bridge registers from acc_start, so the
+  // enable is acc_start registered once. u_cfg_gate_update clocks the
+  // active settings, which change only on the UPDATE copy, and that needs
+  // update_pending in the same cycle, so the enable takes the next value
+  // of update_pending. Both enables are open in the register reset, so
+  // that a simulation which starts inside the reset still clocks the
+  // reset values in. CHMASK, which the register reset clears through D,
+  // the sticky bits, the counters and the engine's template read stay on
+  // clk.
+  wire write_clk;
+  wire update_clk;
+  reg  write_clk_en;
+  reg  update_clk_en;
+
+  always @(posedge clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      write_clk_en  <= 1'b1;
+      update_clk_en <= 1'b1;
+    end else begin
+      write_clk_en  <= acc_start;
+      update_clk_en <= update_next;
+    end
+  end
+
+  clock_gate u_cfg_gate_write (
+    .clk     (clk),
+    .enable  (write_clk_en),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  clock_gate u_cfg_gate_update (
+    .clk     (clk),
+    .enable  (update_clk_en),
+    .scan_en (scan_en),
+    .gclk    (update_clk)
+  );
 
   always @(posedge clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
@@ -142,7 +190,7 @@ module cfg_regs #(
     end
   end
 
-  always @(posedge clk or negedge cfg_rst_n) begin
+  always @(posedge write_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       lane_en_shadow   <= BUILT_MASK;
       tstep_shadow     <= TSTEP_RESET;
@@ -163,7 +211,7 @@ module cfg_regs #(
   end
 
   // Active settings
-  always @(posedge clk or negedge cfg_rst_n) begin
+  always @(posedge update_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       lane_en_reg <= BUILT_MASK;
       tstep       <= TSTEP_RESET;
@@ -268,7 +316,7 @@ module cfg_regs #(
   reg  [15:0]                  template_access;
   integer                      i;
 
-  always @(posedge clk or negedge cfg_rst_n) begin
+  always @(posedge write_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       template_bits <= {16*TEMPLATE_WORDS{1'b0}};
     end else begin

@@ -20,7 +20,10 @@ module lane_crossbar #(
     output reg  [7:0]          bank_first,
     output reg  [127:0]        bank_i,
     output reg  [127:0]        bank_q,
-    output reg  [7:0]          bank_clip
+    output reg  [7:0]          bank_clip,
+    input  wire                lanes_clocked,
+    input  wire                scan_en,
+    output reg                 bank_clk_en
 );
 
 // ----------------------------------------------------------------------
@@ -64,10 +67,48 @@ always @(*) begin
 end
 
 // ----------------------------------------------------------------------
+// Clock gate
+// ----------------------------------------------------------------------
+
+// u_xbar_gate clocks every bank register here. The selects are built from
+// lane registers alone, which change only at an edge that a lane clock
+// passes, so a bank register can change only at the edge after that. The
+// enable is lanes_clocked registered once.
+//
+// The banks' product and address stages copy these registers one, two
+// and three edges later, so bank_clk_en, the enable of their gates, is
+// the crossbar enable of the last three cycles.
+wire xbar_clk;
+reg  xbar_clk_en;
+reg  xbar_clk_en_1;
+reg  xbar_clk_en_2;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        xbar_clk_en   <= 1'b1;
+        xbar_clk_en_1 <= 1'b1;
+        xbar_clk_en_2 <= 1'b1;
+        bank_clk_en   <= 1'b1;
+    end else begin
+        xbar_clk_en   <= lanes_clocked;
+        xbar_clk_en_1 <= xbar_clk_en;
+        xbar_clk_en_2 <= xbar_clk_en_1;
+        bank_clk_en   <= xbar_clk_en | xbar_clk_en_1 | xbar_clk_en_2;
+    end
+end
+
+clock_gate u_xbar_gate (
+    .clk     (clk),
+    .enable  (xbar_clk_en),
+    .scan_en (scan_en),
+    .gclk    (xbar_clk)
+);
+
+// ----------------------------------------------------------------------
 // Bank registers
 // ----------------------------------------------------------------------
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge xbar_clk or negedge rst_n) begin
     if (!rst_n) begin
         bank_valid <= 8'd0;
     end else begin
@@ -75,7 +116,7 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk) begin
+always @(posedge xbar_clk) begin
     bank_addr  <= select_addr;
     bank_first <= select_first;
     bank_i     <= select_i;

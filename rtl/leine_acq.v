@@ -97,6 +97,7 @@ module leine_acq #(
   wire        acc_write;
   wire [7:0]  acc_addr;
   wire [31:0] acc_wdata;
+  wire        acc_start;
   wire [31:0] acc_rdata;
 
   reg_port u_reg_port (
@@ -129,6 +130,7 @@ module leine_acq #(
     .acc_write  (acc_write),
     .acc_addr   (acc_addr),
     .acc_wdata  (acc_wdata),
+    .acc_start  (acc_start),
     .acc_rdata  (acc_rdata)
   );
 
@@ -162,6 +164,7 @@ module leine_acq #(
     .clk                 (clk),
     .cfg_rst_n           (cfg_rst_n),
     .core_rst_n          (core_rst_n),
+    .acc_start           (acc_start),
     .acc_valid           (acc_valid),
     .acc_write           (acc_write),
     .acc_addr            (acc_addr),
@@ -186,7 +189,8 @@ module leine_acq #(
     .record_taken        (record_taken),
     .window_discarded    (window_discarded),
     .candidate_clipped   (candidate_clipped),
-    .candidate_abandoned (candidate_abandoned)
+    .candidate_abandoned (candidate_abandoned),
+    .scan_en             (scan_en)
   );
 
   // ----------------------------------------------------------------------
@@ -246,6 +250,7 @@ module leine_acq #(
   wire [LANES-1:0]   lane_clk_en;
   wire               cand_start;
   wire               scan_start;
+  wire               scan_start_next;
   wire [1:0]         scan_channel;
   wire [17:0]        scan_seq;
   wire               scan_abort;
@@ -291,10 +296,12 @@ module leine_acq #(
     .seq_scale           (seq_scale),
     .lane_clk_en         (lane_clk_en),
     .scan_start          (scan_start),
+    .scan_start_next     (scan_start_next),
     .scan_channel        (scan_channel),
     .scan_seq            (scan_seq),
     .scan_abort          (scan_abort),
-    .scan_done           (scan_done)
+    .scan_done           (scan_done),
+    .scan_en             (scan_en)
   );
 
   // ----------------------------------------------------------------------
@@ -353,25 +360,33 @@ module leine_acq #(
   wire [8:0]   scan_addr;
   wire [255:0] bank_dout;
   wire [7:0]   bank_clip;
+  wire         lanes_clocked;
+  wire         bank_clk_en;
+
+  // The crossbar gate follows the lane clocks
+  assign lanes_clocked = |lane_clk_en;
 
   lane_crossbar #(
     .LANES (LANES)
   ) u_crossbar (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .lane_valid (lane_out_valid),
-    .lane_bank  (lane_out_bank),
-    .lane_addr  (lane_out_addr),
-    .lane_first (lane_out_first),
-    .lane_i     (lane_out_i),
-    .lane_q     (lane_out_q),
-    .lane_clip  (lane_out_clip),
-    .bank_valid (bank_valid),
-    .bank_addr  (bank_addr),
-    .bank_first (bank_first),
-    .bank_i     (bank_i),
-    .bank_q     (bank_q),
-    .bank_clip  (bank_clip_in)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .lane_valid    (lane_out_valid),
+    .lane_bank     (lane_out_bank),
+    .lane_addr     (lane_out_addr),
+    .lane_first    (lane_out_first),
+    .lane_i        (lane_out_i),
+    .lane_q        (lane_out_q),
+    .lane_clip     (lane_out_clip),
+    .bank_valid    (bank_valid),
+    .bank_addr     (bank_addr),
+    .bank_first    (bank_first),
+    .bank_i        (bank_i),
+    .bank_q        (bank_q),
+    .bank_clip     (bank_clip_in),
+    .lanes_clocked (lanes_clocked),
+    .scan_en       (scan_en),
+    .bank_clk_en   (bank_clk_en)
   );
 
   accum_bank u_bank [7:0] (
@@ -387,7 +402,9 @@ module leine_acq #(
     .scan_ren   (scan_ren),
     .scan_addr  (scan_addr),
     .dout_q     (bank_dout),
-    .clip_seen  (bank_clip)
+    .clip_seen  (bank_clip),
+    .rmw_clk_en (bank_clk_en),
+    .scan_en    (scan_en)
   );
 
   // ----------------------------------------------------------------------
@@ -398,6 +415,7 @@ module leine_acq #(
     .rst_n             (core_rst_n),
     .abort             (scan_abort),
     .scan_start        (scan_start),
+    .scan_start_next   (scan_start_next),
     .scan_channel      (scan_channel),
     .scan_seq          (scan_seq),
     .threshold         (threshold),
@@ -412,7 +430,8 @@ module leine_acq #(
     .d_ready           (d_ready),
     .d_data            (d_data),
     .records_waiting   (records_waiting),
-    .record_taken      (record_taken)
+    .record_taken      (record_taken),
+    .scan_en           (scan_en)
   );
 
   assign candidate_done = scan_done;

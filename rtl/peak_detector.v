@@ -10,6 +10,7 @@ module peak_detector (
     input  wire         abort,
     /* verilator lint_on SYMRSVDWORD */
     input  wire         scan_start,
+    input  wire         scan_start_next,
     input  wire [1:0]   scan_channel,
     input  wire [17:0]  scan_seq,
     input  wire [30:0]  threshold,
@@ -24,12 +25,43 @@ module peak_detector (
     input  wire         d_ready,
     output reg  [63:0]  d_data,
     output reg  [2:0]   records_waiting,
-    output reg          record_taken
+    output reg          record_taken,
+    input  wire         scan_en
 );
 
 localparam [1:0] STATE_IDLE   = 2'd0;
 localparam [1:0] STATE_SCAN   = 2'd1;
 localparam [1:0] STATE_FINISH = 2'd2;
+
+// ----------------------------------------------------------------------
+// Clock gates
+// ----------------------------------------------------------------------
+
+// u_peak_gate clocks the scan control (state, scan_ren, scan_addr), the
+// valid chain, the candidate's channel, threshold and sequence number,
+// and the running peak. These change only at the scan start, in the scan
+// and finish states, and while the valid chain drains, and an abort
+// changes them only outside idle. The enable is registered from the next
+// cycle's view of that: the sequencer's scan_start_next, scan_start for
+// the first step after it, any state but idle, and the chain up to
+// pair_valid, whose shift reaches lead_valid and the peak one edge later.
+//
+// u_queue_gate clocks the record queue and the link registers (d_valid,
+// d_data, records_waiting). They change only on a push or a pop. A push
+// comes only in the finish state, which the enable sees one cycle ahead
+// as the last scan address or the finish state. A pop needs d_valid,
+// and the enable takes the same next count as d_valid does.
+//
+// Both enables reset to open. The bank word, the squares, the metrics and
+// the leaders follow the banks' capture flip-flops in every cycle, the
+// mask copy and the pulses (scan_done, candidate_clipped, record_taken)
+// change outside these windows, so all of them stay on clk.
+wire peak_clk;
+wire queue_clk;
+reg  scan_clk_en;
+reg  queue_clk_en;
+wire scan_busy_next;
+wire queue_busy_next;
 
 // ----------------------------------------------------------------------
 // Scan control
@@ -56,7 +88,7 @@ wire        pop;
 assign drained = ~(read_wait | read_done | word_valid | square_valid
                    | metric_valid | pair_valid | lead_valid);
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
         state     <= STATE_IDLE;
         scan_ren  <= 1'b0;
@@ -90,7 +122,7 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk) begin
+always @(posedge peak_clk) begin
     if (state == STATE_IDLE && scan_start) begin
         cand_channel   <= scan_channel;
         cand_threshold <= threshold;
@@ -116,7 +148,7 @@ end
 
 // Read in flight: address at the macro, then DOUT at the bank's capture
 // flip-flops, then the word register here.
-always @(posedge clk or negedge rst_n) begin
+always @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
         read_wait    <= 1'b0;
         read_done    <= 1'b0;
@@ -326,7 +358,7 @@ reg [8:0]  result_addr;
 reg [30:0] peak_metric;
 reg [11:0] peak_index;
 
-always @(posedge clk) begin
+always @(posedge peak_clk) begin
     if (state == STATE_IDLE && scan_start) begin
         result_addr <= 9'd0;
         peak_metric <= 31'd0;
@@ -392,16 +424,14 @@ assign pop         = d_valid & d_ready;
 assign queue_count = records_waiting + {2'd0, push} - {2'd0, pop};
 assign push_slot   = records_waiting - {2'd0, pop};
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
         d_valid         <= 1'b0;
         d_data          <= 64'd0;
         records_waiting <= 3'd0;
-        record_taken    <= 1'b0;
     end else begin
         d_valid         <= queue_count != 3'd0;
         records_waiting <= queue_count;
-        record_taken    <= pop;
 
         if (push && push_slot == 3'd0) begin
             d_data <= record;
@@ -411,7 +441,15 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk) begin
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        record_taken <= 1'b0;
+    end else begin
+        record_taken <= pop;
+    end
+end
+
+always @(posedge queue_clk) begin
     if (push && push_slot == 3'd1) begin
         queue_1 <= record;
     end else if (pop) begin
@@ -428,5 +466,39 @@ always @(posedge clk) begin
         queue_3 <= record;
     end
 end
+
+// ----------------------------------------------------------------------
+// Gate enables
+// ----------------------------------------------------------------------
+
+assign scan_busy_next  = scan_start_next | scan_start | (state != STATE_IDLE)
+                         | scan_ren | read_wait | read_done | word_valid
+                         | square_valid | metric_valid | pair_valid;
+assign queue_busy_next = (queue_count != 3'd0) | (state == STATE_FINISH)
+                         | ((state == STATE_SCAN) && (scan_addr == 9'd511));
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        scan_clk_en  <= 1'b1;
+        queue_clk_en <= 1'b1;
+    end else begin
+        scan_clk_en  <= scan_busy_next;
+        queue_clk_en <= queue_busy_next;
+    end
+end
+
+clock_gate u_peak_gate (
+    .clk     (clk),
+    .enable  (scan_clk_en),
+    .scan_en (scan_en),
+    .gclk    (peak_clk)
+);
+
+clock_gate u_queue_gate (
+    .clk     (clk),
+    .enable  (queue_clk_en),
+    .scan_en (scan_en),
+    .gclk    (queue_clk)
+);
 
 endmodule

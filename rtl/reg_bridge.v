@@ -15,6 +15,7 @@ module reg_bridge (
   output reg         acc_write,
   output reg  [7:0]  acc_addr,
   output reg  [31:0] acc_wdata,
+  output wire        acc_start,
   input  wire [31:0] acc_rdata
 );
 
@@ -32,6 +33,9 @@ module reg_bridge (
   );
 
   assign start = req_sync && !ack_level && !acc_valid;
+
+  // The register file opens its write clock gate one cycle ahead
+  assign acc_start = start;
 
   // Request capture
   // The holding registers are stable while the synchronized request is high, so they are

@@ -48,10 +48,13 @@ module sequencer #(
   output reg  [LANES-1:0]   lane_clk_en,
 
   output reg                scan_start,
+  output wire               scan_start_next,
   output reg  [1:0]         scan_channel,
   output reg  [17:0]        scan_seq,
   output reg                scan_abort,
-  input  wire               scan_done
+  input  wire               scan_done,
+
+  input  wire               scan_en
 );
 
   localparam [2:0] ST_IDLE  = 3'd0;
@@ -71,6 +74,22 @@ module sequencer #(
   reg  [2:0]  state;
   reg  [7:0]  slot;
   integer     j;
+
+  // ----------------------------------------------------------------------
+  // Clock gate
+  // ----------------------------------------------------------------------
+  // u_seq_gate clocks the candidate's lane ranks and sequence number, the
+  // next block counters, the sample read address and word, the block
+  // broadcast, and the pair counters with lane_valid. They change at a
+  // candidate start, in the prepare, run, drain and abort states, and
+  // after a sample fetch. A start needs a queued window, which the enable
+  // sees one cycle ahead as queue_count or window_done. The phase terms
+  // follow BIN_STEP and RATE_STEP, which the register reset clears at any
+  // moment, so they stay on clk with the control (state, slot, the
+  // candidate queue and the pulses) and the lane clock enables.
+  wire seq_clk;
+  wire seq_busy_next;
+  reg  seq_clk_en;
 
   // ----------------------------------------------------------------------
   // Candidate queue
@@ -130,7 +149,7 @@ module sequencer #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge seq_clk) begin
     if (start) begin
       cand_seq <= queue_head[17:0];
     end
@@ -169,7 +188,7 @@ module sequencer #(
     endcase
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_rank    <= {3*LANES{1'b0}};
       lane_on      <= {LANES{1'b0}};
@@ -203,21 +222,18 @@ module sequencer #(
   assign block_load = ((state == ST_PREP) && (slot == PREP_LAST)) || (block_end && next_valid);
   assign template_k = next_k;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_k     <= 6'd0;
       next_t     <= 4'd0;
       next_n     <= 8'd0;
       next_valid <= 1'b0;
-      fetch      <= 1'b0;
     end else begin
-      fetch <= 1'b0;
       if (start) begin
         next_k     <= 6'd0;
         next_t     <= 4'd0;
         next_n     <= 8'd0;
         next_valid <= 1'b1;
-        fetch      <= 1'b1;
       end else if (block_load) begin
         if (next_last) begin
           next_valid <= 1'b0;
@@ -225,15 +241,22 @@ module sequencer #(
           next_t <= 4'd0;
           next_k <= next_k + 6'd1;
           next_n <= {next_k, 2'b00} + 8'd4;
-          fetch  <= 1'b1;
         end else begin
           next_t <= next_t + 4'd1;
           next_n <= next_n + {5'd0, tstep};
-          fetch  <= 1'b1;
         end
       end else if (state == ST_ABORT) begin
         next_valid <= 1'b0;
       end
+    end
+  end
+
+  // Fetch pulse, one for each new block position
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch <= 1'b0;
+    end else begin
+      fetch <= start || (block_load && !next_last);
     end
   end
 
@@ -248,7 +271,7 @@ module sequencer #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge seq_clk) begin
     if (fetch) begin
       buf_raddr <= next_n;
     end
@@ -266,7 +289,7 @@ module sequencer #(
     endcase
   end
 
-  always @(posedge clk) begin
+  always @(posedge seq_clk) begin
     if (read_pending) begin
       sample_next <= channel_rdata;
     end
@@ -313,7 +336,7 @@ module sequencer #(
   // ----------------------------------------------------------------------
   // Block broadcast
   // ----------------------------------------------------------------------
-  always @(posedge clk) begin
+  always @(posedge seq_clk) begin
     if (block_load) begin
       seq_t        <= next_t;
       seq_first    <= (next_k == 6'd0);
@@ -340,7 +363,7 @@ module sequencer #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_pos   <= {9*LANES{1'b0}};
       lane_valid <= {LANES{1'b0}};
@@ -468,6 +491,10 @@ module sequencer #(
     end
   end
 
+  // The peak detector opens its scan gate one cycle ahead of scan_start.
+  // An abandon in that cycle only leaves it open once for nothing.
+  assign scan_start_next = (state == ST_DRAIN) && (slot == DRAIN_LAST);
+
   // Lane clocks run from candidate start until the lanes have drained
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -478,5 +505,27 @@ module sequencer #(
       lane_clk_en <= lane_on;
     end
   end
+
+  // ----------------------------------------------------------------------
+  // Gate enable
+  // ----------------------------------------------------------------------
+  assign seq_busy_next = (state == ST_PREP) || (state == ST_RUN) || (state == ST_DRAIN)
+                         || (state == ST_ABORT) || (queue_count != 3'd0) || window_done
+                         || fetch || (buf_ren != 4'd0) || read_pending;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_clk_en <= 1'b1;
+    end else begin
+      seq_clk_en <= seq_busy_next;
+    end
+  end
+
+  clock_gate u_seq_gate (
+    .clk     (clk),
+    .enable  (seq_clk_en),
+    .scan_en (scan_en),
+    .gclk    (seq_clk)
+  );
 
 endmodule
