@@ -126,6 +126,64 @@ define run_equivalence_released
 	grep -h "Verdict" $(1)/equivalence.log
 endef
 
+# Revision B's netlist against revision 1's RTL, from both resets with
+# scan_en and test_mode held low as in functional mode. Each clock gate
+# is read as the load enable of its flip-flops. The gate enables have no
+# partner in revision 1, and paired registers are refused for them
+# (INCONCLUSIVE, unmatched-registers), so the registers stay free and the
+# hints written by gate_hints.py pair every register of revision 1 with
+# its namesake and state what each enable covers. The checker proves
+# that relation and believes none of it.
+# $(1) work folder, $(2) netlist, $(3) hints folder, $(4) reference RTL,
+# $(5) the exit code that passes (0 equivalent, 1 not equivalent)
+GATE_PROOF_ENABLES ?= tests/gate_proof/enables.txt
+GATE_PROOF_BUDGET  ?= 1200
+
+define run_gate_proof
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/netlist.v
+	cp -r $(3) $(1)/in/hints
+	$(SYNTHESIS) ref --top leine_acq $(foreach lib,$(VIEW_SLOW_LIBS),--lib $(lib)) \
+	  -D $(LANE_DEFINE) -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(4) \
+	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	$(PYTHON) tools/gate_hints.py $(1)/in/ref.v $(1)/in/netlist.v $(GATE_PROOF_ENABLES) $(1)/in/gate.lec
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: leine_acq"; \
+	  echo "verilog_design2_top: leine_acq"; \
+	  echo "liberty_files: [$(foreach lib,$(VIEW_SLOW_LIBS),'$(realpath $(lib))',)]" | sed 's/,]/]/'; \
+	  echo "mode: reset"; \
+	  echo "reset: {rst_n: 0, reg_rst_n: 0}"; \
+	  echo "reset_cycles: 3"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'reg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/hints', 'in/gate.lec']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(GATE_PROOF_BUDGET)"; } > $(1)/job.yaml
+	cd $(1) && { $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; echo $$? > exit_code; }
+	grep -h "Verdict" $(1)/equivalence.log || { tail -5 $(1)/equivalence.log; exit 1; }
+	test "$$(cat $(1)/exit_code)" = "$(5)" \
+	  || { echo "equivalence check ended with exit $$(cat $(1)/exit_code), not $(5)"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------
+# Lockstep simulation
+# ----------------------------------------------------------------------
+
+# Both revisions in one run, one thread a seed. The macros' hold checks
+# fire at every zero-delay clock edge and would fill the log, so timing
+# checks are off.
+# $(1) sources, $(2) include folder, $(3) seed, $(4) clk cycles, $(5) log
+define run_lockstep
+	$(SIMULATOR) sim -D $(LANE_DEFINE) -I $(2) $(1) $(foreach model,$(SIM_MODELS),-v $(model)) \
+	  --timescale 1ns/1ps +notimingchecks --threads 1 --top lockstep_tb --seed $(3) +seed=$(3) +cycles=$(4) > $(5) 2>&1
+endef
+
 # ----------------------------------------------------------------------
 # Netlist simulation
 # ----------------------------------------------------------------------
@@ -142,4 +200,12 @@ define run_layout_script
 	VIEW_DIR=$(VIEW_DIR) FLOW_SDC=$(FLOW_SDC) FLOW_OUT=$(FLOW_OUT) \
 	  $(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 	  || { tail -20 $(2); exit 1; }
+endef
+
+# The same in another tree, such as an exported release
+# $(1) tree, $(2) its flow folder, $(3) settings, $(4) script, $(5) log in the tree
+define run_layout_script_in
+	cd $(1) && $(3) VIEW_DIR=build/view FLOW_SDC=constraints/flow.sdc FLOW_OUT=$(2) \
+	  $(LAYOUT) -threads $(THREADS) -exit $(4) > $(5) 2>&1 \
+	  || { tail -20 $(1)/$(5); exit 1; }
 endef
