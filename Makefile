@@ -429,7 +429,7 @@ REVA_COMMIT  := 240d694
 REVA_THREADS := 8
 REVA_DIR     := build/revision_a/$(LEVEL)
 
-.PHONY: rev-a
+.PHONY: rev-a lef-compare
 
 rev-a:
 	git rev-parse --verify --quiet "$(REVA_COMMIT)^{commit}" > /dev/null \
@@ -442,6 +442,120 @@ rev-a:
 	$(MAKE) -C $(REVA_DIR) rev1 LEVEL=$(LEVEL) THREADS=$(REVA_THREADS)
 	cd $(REVA_DIR)/build/$(LEVEL)/flow && sha256sum --strict -c $(CURDIR)/runs/$(LEVEL)_1.2_def.sha256
 	cd $(REVA_DIR)/build/$(LEVEL)/rev1 && sha256sum --strict -c $(CURDIR)/runs/$(LEVEL)_1.3_rev1_def.sha256
+	$(call run_layout_script_in,$(REVA_DIR),build/$(LEVEL)/rev1,VIEW_STEP=layout FINISH_STAGE=eco_metal LEVEL=$(LEVEL),flow/views.tcl,build/$(LEVEL)/rev1/views_layout.log)
+
+# Revision B's abstract against revision 1's, which make rev-a writes with
+# the layout step of that commit's views: the outline and every pin must
+# be equal. The whole views of that commit need a git checkout.
+REVA_LEF := $(REVA_DIR)/build/$(LEVEL)/rev1/views/$(LEVEL).lef
+
+lef-compare: $(VIEWS_DIR)/manifest.txt
+	@test -f $(REVA_LEF) || { echo "lef-compare: $(REVA_LEF) is missing, run make rev-a LEVEL=$(LEVEL) first"; exit 1; }
+	$(PYTHON) scripts/lef_compare.py $(REVA_LEF) $(VIEWS_DIR)/$(LEVEL).lef
+
+# ----------------------------------------------------------------------
+# Clock gate proof
+# ----------------------------------------------------------------------
+
+# Revision B's synthesized netlist against revision 1's RTL, rebuilt from
+# the release commit: its rtl/, the channel mask patch of that commit, and
+# the one intended difference, CHMASK cleared through D. The fault target
+# plants a gate enable that misses an edge and passes only when the proof
+# finds the netlist not equivalent.
+REV1_COMMIT          := 240d694
+GATE_REF_DIR         := $(BUILD)/gate_proof/rev1
+GATE_REF_PATCH       := tests/gate_proof/chmask_sync_clear.patch
+GATE_PROOF_DIR        = $(realpath build)/$(LEVEL)/gate_proof/equiv
+GATE_FAULT_DIR       := $(BUILD)/gate_fault
+GATE_FAULT_PATCH     := tests/faults/gate_enable_bad.patch
+GATE_FAULT_PROOF_DIR  = $(realpath build)/$(LEVEL)/gate_fault/equiv
+GATE_FAULT_RTL_FILES := $(patsubst rtl/%,$(GATE_FAULT_DIR)/rtl/%,$(RTL_FILES))
+
+.PHONY: gate-reference gate-proof gate-proof-fault
+
+gate-reference:
+	@git cat-file -e "$(REV1_COMMIT)^{commit}" 2>/dev/null \
+	  || { echo "gate-reference: commit $(REV1_COMMIT) is not in this repository"; exit 1; }
+	rm -rf $(GATE_REF_DIR)
+	mkdir -p $(GATE_REF_DIR)
+	git archive $(REV1_COMMIT) rtl eco/chmask > $(GATE_REF_DIR)/rev1.tar
+	tar -x -f $(GATE_REF_DIR)/rev1.tar -C $(GATE_REF_DIR)
+	patch -p1 --no-backup-if-mismatch -d $(GATE_REF_DIR) < $(GATE_REF_DIR)/eco/chmask/rtl.patch
+	patch -p1 --no-backup-if-mismatch -d $(GATE_REF_DIR) < $(GATE_REF_PATCH)
+
+gate-proof: $(NETLIST) gate-reference
+	$(call run_gate_proof,$(GATE_PROOF_DIR),$(NETLIST),$(SYNTH_DIR)/hints,$(GATE_REF_DIR)/rtl/*.v,0)
+
+gate-proof-fault: private RTL_FILES := $(GATE_FAULT_RTL_FILES)
+gate-proof-fault: $(VIEW_LIBS) gate-reference
+	rm -rf $(GATE_FAULT_DIR)
+	mkdir -p $(GATE_FAULT_DIR)/synth
+	cp -r rtl $(GATE_FAULT_DIR)/
+	patch -p1 --no-backup-if-mismatch -d $(GATE_FAULT_DIR) < $(GATE_FAULT_PATCH)
+	$(call run_synthesis,$(GATE_FAULT_DIR)/synth,$(FLOW_SDC))
+	$(call run_gate_proof,$(GATE_FAULT_PROOF_DIR),$(GATE_FAULT_DIR)/synth/leine_acq.v,$(GATE_FAULT_DIR)/synth/hints,$(GATE_REF_DIR)/rtl/*.v,1)
+
+# ----------------------------------------------------------------------
+# Lockstep simulation
+# ----------------------------------------------------------------------
+
+# Revision B's RTL and revision 1's, whose modules take the prefix rev1_,
+# run side by side on the same inputs. A seed fails at the first clk cycle
+# in which an output port or a register behind one of the six gates
+# differs. The minimums hold for every seed and count completed
+# candidates and records taken. Over the whole run, a candidate must also
+# have waited for room in a full record queue and one must have been
+# abandoned. The fault target runs the bench on a copy of rtl/ with a gate
+# enable that misses an edge, and passes only when the bench finds the
+# difference.
+LOCKSTEP_DIR            ?= $(BUILD)/lockstep
+LOCKSTEP_RTL            ?= $(RTL_FILES)
+LOCKSTEP_SEEDS          ?= 1 2 3
+LOCKSTEP_CYCLES         ?= 1000000
+LOCKSTEP_JOBS           ?= 3
+LOCKSTEP_MIN_CANDIDATES ?= 8
+LOCKSTEP_MIN_RECORDS    ?= 4
+LOCKSTEP_REGISTERS      := tests/lockstep/gated_registers.svh
+LOCKSTEP_GATES          := 14
+LOCKSTEP_LOGS            = $(foreach seed,$(LOCKSTEP_SEEDS),$(LOCKSTEP_DIR)/seed_$(seed).log)
+LOCKSTEP_SOURCES         = $(LOCKSTEP_RTL) $(sort $(wildcard $(LOCKSTEP_DIR)/rev1/*.v)) tests/lockstep_tb.sv
+LOCKSTEP_FAULT_DIR      := $(BUILD)/lockstep_fault
+LOCKSTEP_FAULT_RTL      := $(patsubst rtl/%,$(LOCKSTEP_FAULT_DIR)/rtl/%,$(RTL_FILES))
+LOCKSTEP_FAULT_CYCLES   := 200000
+
+.PHONY: lockstep lockstep-fault lockstep-prepare lockstep-seeds
+
+# The committed register list must equal the one generated from the RTL.
+lockstep-prepare: gate-reference
+	rm -rf $(LOCKSTEP_DIR)
+	mkdir -p $(LOCKSTEP_DIR)
+	$(PYTHON) tests/lockstep/prefix_modules.py --prefix rev1_ --out $(LOCKSTEP_DIR)/rev1 $(GATE_REF_DIR)/rtl/*.v
+	$(PYTHON) tests/lockstep/gated_registers.py --gates $(LOCKSTEP_GATES) --out $(LOCKSTEP_DIR)/gated_registers.svh $(LOCKSTEP_RTL)
+	cmp $(LOCKSTEP_REGISTERS) $(LOCKSTEP_DIR)/gated_registers.svh \
+	  || { echo "$(LOCKSTEP_REGISTERS) differs from the list generated from the RTL"; exit 1; }
+
+# Each seed writes its exit code and run time beside its log.
+$(LOCKSTEP_DIR)/seed_%.log: FORCE
+	@echo "lockstep: seed $* of $(LEVEL), $(LOCKSTEP_CYCLES) clk cycles, log $@"
+	@start=$$(date +%s); $(call run_lockstep,$(LOCKSTEP_SOURCES),tests/lockstep,$*,$(LOCKSTEP_CYCLES),$@); \
+	  echo "$$? $$(( $$(date +%s) - start ))" > $(@:.log=.exit)
+
+lockstep-seeds: $(LOCKSTEP_LOGS)
+
+lockstep: lockstep-prepare
+	$(MAKE) --no-print-directory -j $(LOCKSTEP_JOBS) lockstep-seeds
+	$(PYTHON) tests/lockstep/summary.py --level $(LEVEL) --cycles $(LOCKSTEP_CYCLES) --gates $(LOCKSTEP_GATES) \
+	  --min-candidates $(LOCKSTEP_MIN_CANDIDATES) --min-records $(LOCKSTEP_MIN_RECORDS) $(LOCKSTEP_LOGS)
+
+lockstep-fault:
+	rm -rf $(LOCKSTEP_FAULT_DIR)
+	mkdir -p $(LOCKSTEP_FAULT_DIR)
+	cp -r rtl $(LOCKSTEP_FAULT_DIR)/
+	patch -p1 --no-backup-if-mismatch -d $(LOCKSTEP_FAULT_DIR) < $(GATE_FAULT_PATCH)
+	$(MAKE) --no-print-directory lockstep-prepare lockstep-seeds LOCKSTEP_DIR=$(LOCKSTEP_FAULT_DIR)/run \
+	  LOCKSTEP_RTL="$(LOCKSTEP_FAULT_RTL)" LOCKSTEP_SEEDS=1 LOCKSTEP_CYCLES=$(LOCKSTEP_FAULT_CYCLES)
+	$(PYTHON) tests/lockstep/summary.py --level $(LEVEL) --cycles $(LOCKSTEP_FAULT_CYCLES) --gates $(LOCKSTEP_GATES) --expect-mismatch \
+	  $(LOCKSTEP_FAULT_DIR)/run/seed_1.log
 
 # ----------------------------------------------------------------------
 # Checks
@@ -506,7 +620,7 @@ power-corners:
 POWER_DESIGN_DIR ?= $(FLOW_OUT)
 IDLE_SIGNOFF     := $(or $(SIGNOFF_OUT),$(SIGNOFF_DIR))
 IDLE_DIR         ?= $(BUILD)/idle
-IDLE_FAULT_GATE  ?= u_lane_gate[0].u_cell
+IDLE_FAULT_GATE  ?= u_peak.u_peak_gate.u_cell
 IDLE_WINDOW_NS   := 160000
 IDLE_ACTIVITY    := $(IDLE_DIR)/activity.txt
 POWER_TABLE      ?= $(IDLE_SIGNOFF)/power/instances.tsv

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# gated_registers.py
+# Lists the registers behind each RTL clock gate
+# ----------------------------------------------------------------------
+"""Write the lockstep bench's include of gated registers.
+
+Every instance of clock_gate in a module that the top instantiates once
+is found with its enable and gated clock. Each always block clocked by
+that gated clock gives the registers that it assigns. The include holds
+one LOCKSTEP_GATE line a gate and one LOCKSTEP_REG line a register.
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+TOP = "leine_acq"
+GATE_MODULE = "clock_gate"
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", "", text)
+
+
+def modules(text):
+    found = {}
+    for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, flags=re.S):
+        found[match.group(1)] = match.group(2)
+    return found
+
+
+def instances(body, module):
+    pattern = (r"\b" + module + r"\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*"
+               r"(\w+)\s*(\[[^\]]*\])?\s*\(((?:[^()]|\([^()]*\))*)\)\s*;")
+    return list(re.finditer(pattern, body, flags=re.S))
+
+
+def port(connections, name):
+    match = re.search(r"\.\s*" + name + r"\s*\(\s*([^()]*?)\s*\)", connections)
+    return match.group(1) if match else None
+
+
+def block_after(body, start):
+    # From the always keyword to the end of its statement
+    position = body.index(")", start)
+    depth = 0
+    tokens = re.finditer(r"\bbegin\b|\bend\b|;", body[position:])
+    for token in tokens:
+        word = token.group(0)
+        if word == "begin":
+            depth += 1
+        elif word == "end":
+            depth -= 1
+            if depth == 0:
+                return body[start:position + token.end()]
+        elif depth == 0:
+            return body[start:position + token.end()]
+    raise ValueError("unterminated always block")
+
+
+def assigned(block):
+    names = []
+    for match in re.finditer(r"(\w+)\s*(?:\[[^\]]*\]\s*)*<=", block):
+        if match.group(1) not in names:
+            names.append(match.group(1))
+    return names
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--gates", type=int, required=True, help="number of gates expected")
+    parser.add_argument("sources", nargs="+")
+    args = parser.parse_args()
+
+    text = "\n".join(strip_comments(Path(path).read_text()) for path in args.sources)
+    found = modules(text)
+    if TOP not in found:
+        sys.exit(f"gated_registers: top module {TOP} not found")
+
+    lines = []
+    gate_count = 0
+    for module, body in found.items():
+        gates = instances(body, GATE_MODULE)
+        if not gates or module == TOP:
+            continue
+        uses = instances(found[TOP], module)
+        if len(uses) != 1:
+            sys.exit(f"gated_registers: {module} is not instantiated exactly once in {TOP}")
+        paths = [uses[0].group(1)]
+        if uses[0].group(2):
+            # An instance array, such as u_bank [7:0], gives one path an element
+            bounds = re.fullmatch(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]", uses[0].group(2))
+            if not bounds:
+                sys.exit(f"gated_registers: {module} array range {uses[0].group(2)} is not constant")
+            high, low = sorted(int(bound) for bound in bounds.groups())[::-1]
+            paths = [f"{uses[0].group(1)}[{element}]" for element in range(low, high + 1)]
+        for path, gate in [(path, gate) for path in paths for gate in gates]:
+            enable = port(gate.group(3), "enable")
+            gclk = port(gate.group(3), "gclk")
+            if not enable or not re.fullmatch(r"\w+", enable) or not gclk:
+                sys.exit(f"gated_registers: {path}.{gate.group(1)} has no plain enable or gclk")
+            registers = []
+            for always in re.finditer(r"\balways\s*@\s*\(\s*posedge\s+" + gclk + r"\b", body):
+                registers += [name for name in assigned(block_after(body, always.start()))
+                              if name not in registers]
+            if not registers:
+                sys.exit(f"gated_registers: no register is clocked by {path}.{gclk}")
+            gate_count += 1
+            lines.append(f"`LOCKSTEP_GATE({path}, {gate.group(1)}, {enable})")
+            lines += [f"`LOCKSTEP_REG({path}, {gate.group(1)}, {name})" for name in registers]
+
+    if gate_count != args.gates:
+        sys.exit(f"gated_registers: {gate_count} gates found, {args.gates} expected")
+
+    header = [
+        "// ----------------------------------------------------------------------",
+        "// gated_registers.svh",
+        "// Registers behind each clock gate, generated",
+        "// ----------------------------------------------------------------------",
+        "// Generated by tests/lockstep/gated_registers.py from rtl/, do not edit.",
+        "",
+    ]
+    Path(args.out).write_text("\n".join(header + lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
