@@ -137,23 +137,80 @@ proc trunk_nets {} {
   return $trunks
 }
 
-# Trunk nets with a wire on a trunk layer narrower than the rule, away
-# from the net's pins. The router tapers a rule net to the default width
-# where the wide wire does not fit, and pin access aside that breaks the
-# trunk rule.
-proc tapered_trunks {trunks widths {pin_reach 5.0}} {
+# Wires of a trunk net on a trunk layer narrower than the rule. A run of
+# half a micron or less that overlaps a via of the net on its layer is a
+# landing and no run, as the trunk report counts it. Any other short run
+# counts, because the report takes it as a miss.
+proc narrow_trunk_runs {net widths} {
   if {![info exists ::taper_iterator]} {
     set ::taper_iterator [odb::dbWireShapeItr]
     set ::taper_shape    [odb::dbShape]
   }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+
+  set footprints {}
+  set wires {}
+  $::taper_iterator begin $wire
+  while {[$::taper_iterator next $::taper_shape]} {
+    set shape $::taper_shape
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      foreach layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+        dict lappend footprints $layer $box
+      }
+      continue
+    }
+    if {[$::taper_iterator isPatch]} {
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    if {![dict exists $widths $layer]} {
+      continue
+    }
+    set narrow [expr {min([$shape getDX], [$shape getDY])}]
+    set length [expr {max([$shape getDX], [$shape getDY])}]
+    if {$narrow < [dict get $widths $layer]} {
+      lappend wires [list $layer {*}$box $length]
+    }
+  }
+
+  set runs {}
+  foreach entry $wires {
+    lassign $entry layer x0 y0 x1 y1 length
+    if {$length <= $dbu / 2 && [dict exists $footprints $layer]} {
+      set landing 0
+      foreach footprint [dict get $footprints $layer] {
+        lassign $footprint fx0 fy0 fx1 fy1
+        if {$x0 <= $fx1 && $fx0 <= $x1 && $y0 <= $fy1 && $fy0 <= $y1} {
+          set landing 1
+          break
+        }
+      }
+      if {$landing} {
+        continue
+      }
+    }
+    lappend runs [list $layer $x0 $y0 $x1 $y1]
+  }
+  return $runs
+}
+
+# Trunk nets with a narrow run away from the net's pins. The router tapers
+# a rule net to the default width where the wide wire does not fit, and
+# pin access aside that breaks the trunk rule.
+proc tapered_trunks {trunks widths {pin_reach 5.0}} {
   set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round($pin_reach * $dbu)}]
   set found {}
   foreach net $trunks {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
     set boxes {}
     foreach iterm [$net getITerms] {
       lappend boxes [$iterm getBBox]
@@ -168,26 +225,12 @@ proc tapered_trunks {trunks widths {pin_reach 5.0}} {
       lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
                          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
-    $::taper_iterator begin $wire
-    while {[$::taper_iterator next $::taper_shape]} {
-      set shape $::taper_shape
-      if {[$shape isVia] || [$::taper_iterator isPatch]} {
-        continue
-      }
-      set layer [[$shape getTechLayer] getName]
-      if {![dict exists $widths $layer]} {
-        continue
-      }
-      # A landing of half a micron at a via is no run.
-      set narrow [expr {min([$shape getDX], [$shape getDY])}]
-      set length [expr {max([$shape getDX], [$shape getDY])}]
-      if {$narrow >= [dict get $widths $layer] || $length <= $dbu / 2} {
-        continue
-      }
+    foreach run [narrow_trunk_runs $net $widths] {
+      lassign $run layer rx0 ry0 rx1 ry1
       set near_pin 0
       foreach pin $pins {
         lassign $pin x0 y0 x1 y1
-        if {[$shape xMin] >= $x0 && [$shape xMax] <= $x1 && [$shape yMin] >= $y0 && [$shape yMax] <= $y1} {
+        if {$rx0 >= $x0 && $rx1 <= $x1 && $ry0 >= $y0 && $ry1 <= $y1} {
           set near_pin 1
           break
         }

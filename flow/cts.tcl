@@ -156,6 +156,30 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# The gates are few sinks far apart, so the nets that reach their CLK pins
+# are the longest of the tree. On leine_acq8 a buf_8 left 0.404 ns at a
+# gate's CLK at the slow corner after routing, where the placement
+# estimate gave 0.286 ns. A buffer that drives a gate whose estimated slew
+# exceeds gate_clock_slew takes the largest clock cell.
+set largest_clock_cell [lindex $clock_cells end]
+foreach inst [$block getInsts] {
+  if {![is_clock_gate [$inst getMaster]]} {
+    continue
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstDriverInst]
+  if {$driver eq "NULL" || ![is_tree_cell [$driver getMaster]]
+      || [[$driver getMaster] getName] eq $largest_clock_cell} {
+    continue
+  }
+  set slew [get_property [get_pins "[$inst getName]/CLK"] slew_max]
+  if {$slew > $gate_clock_slew} {
+    puts [format "gate input %s: %.3f ns, %s resized to %s" [$inst getName] $slew \
+      [$driver getName] $largest_clock_cell]
+    replace_cell [$driver getName] $largest_clock_cell
+  }
+}
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $cts_setup_margin
 detailed_placement
 estimate_parasitics -placement

@@ -174,35 +174,12 @@ puts "eco: [llength $still] trunk nets tapered after the route: [lmap net $still
 # that leaves no room for the wide wire (leine_acq, 0.8 um from a Metal5
 # grid via). Each narrow run is fenced, 0.3 um round it on its layer, the
 # net is routed again around the fences, and the fences are removed.
-proc narrow_runs {net widths} {
-  set iterator [odb::dbWireShapeItr]
-  set shape    [odb::dbShape]
-  set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
-  set runs {}
-  $iterator begin [$net getWire]
-  while {[$iterator next $shape]} {
-    if {[$shape isVia] || [$iterator isPatch]} {
-      continue
-    }
-    set layer [[$shape getTechLayer] getName]
-    if {![dict exists $widths $layer]} {
-      continue
-    }
-    set narrow [expr {min([$shape getDX], [$shape getDY])}]
-    set length [expr {max([$shape getDX], [$shape getDY])}]
-    if {$narrow < [dict get $widths $layer] && $length > $dbu / 2} {
-      lappend runs [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return $runs
-}
-
 if {[llength $still]} {
   set tech   [ord::get_db_tech]
   set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
   set fences {}
   foreach net $still {
-    foreach run [narrow_runs $net $trunk_widths] {
+    foreach run [narrow_trunk_runs $net $trunk_widths] {
       lassign $run layer x0 y0 x1 y1
       puts "eco: fence on $layer at [expr {double($x0) / [$block getDbUnitsPerMicron]}] [expr {double($y0) / [$block getDbUnitsPerMicron]}] um for [$net getName]"
       lappend fences [odb::dbObstruction_create $block [$tech findLayer $layer] \

@@ -22,6 +22,7 @@ set branch_cell         sg13g2_buf_8
 set leaf_cell           sg13g2_buf_4
 set gate_buffer_cell    sg13g2_buf_4
 set clock_slew          0.2
+set gate_clock_slew     0.25
 # On the eight-lane die a tree built to 0.25 ns clocked the gated
 # branches of lanes 1 and 5 about 0.2 ns after the other lanes, and the
 # clock report read 0.591 ns of skew over every sink against its 0.6 ns.
