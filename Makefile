@@ -501,7 +501,7 @@ gate-proof-fault: $(VIEW_LIBS) gate-reference
 
 # Revision B's RTL and revision 1's, whose modules take the prefix rev1_,
 # run side by side on the same inputs. A seed fails at the first clk cycle
-# in which an output port or a register behind one of the six gates
+# in which an output port or a register behind one of the gates
 # differs. The minimums hold for every seed and count completed
 # candidates and records taken. Over the whole run, a candidate must also
 # have waited for room in a full record queue and one must have been
