@@ -284,6 +284,7 @@ module idle_tb;
     @(negedge clk);
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
+    busy      = 1'b1;
 
     // lanes built
     reg_read(ADDR_ID, id);
@@ -308,7 +309,6 @@ module idle_tb;
 
     // windows on channels 0 and 1, records taken at once
     d_ready = 1'b1;
-    busy    = 1'b1;
     for (int w = 0; w < WINDOWS; w++) send_window(2'(w));
     while (records < WINDOWS) @(negedge clk);
     busy = 1'b0;
@@ -365,10 +365,11 @@ module idle_tb;
     end
     if (failed) fail($sformatf("%0d gates that must be closed clocked in the idle window", failed));
 
-    // A gate that never clocked while the candidates ran shows that its
-    // edges are not seen, so it can't be judged closed.
+    // A gate that never clocked from the reset to the last record shows
+    // that its edges are not seen, so it can't be judged closed. The
+    // register file's gates clock only while the block is configured.
     for (int g = 0; g < GATES; g++)
-      if (GATE_CLOSED[g] && gate_busy_edges[g] == 0) fail({"no edge seen on ", GATE_NAME[g], " while candidates ran"});
+      if (GATE_CLOSED[g] && gate_busy_edges[g] == 0) fail({"no edge seen on ", GATE_NAME[g], " while configured and busy"});
 
     $display("IDLE PASS: %0d gates, %0d closed at idle, %0d records", GATES, GATES_CLOSED, records);
     $finish;
