@@ -490,6 +490,15 @@ A gate driving eight scan flip-flops over 80 to 100 um gives 0.155 to
 0.165 ns at typical (estimate), so the tree is built to 0.2 ns at the slow
 corner.
 
+A clock gate with more than four flip-flops behind it drives one buffer,
+placed on the gate, that roots its subtree, and the tree builder keeps
+every gate whole (no clones). The gates are few sinks spread over the die,
+so the nets that reach their CLK pins are the longest of the tree. The
+buffer ahead of a gate takes sg13g2_buf_16 where the estimated slew at the
+gate's CLK pin exceeds 0.25 ns, because the routed slew there came out
+about 1.4 times the estimate (0.404 ns against 0.286 ns at the crossbar
+gate of ``leine_acq8``, over the 0.4 ns limit of the view).
+
 The two clock pins of each bank and its 32 DOUT capture flip-flops hang on
 one local branch, never on a separate macro tree. The macro pins are taken
 one buffer level, about 0.3 ns, ahead of the capture flip-flops. That gives
@@ -1283,27 +1292,62 @@ which the minimum length of the Leine-ACQ interface document, section
 19.3 Clock gates
 ----------------
 
-The RTL of this tree has the lane gates alone, as revision 1 has. The
-gates of revision B are each an ``sg13g2_slgcp_1`` behind ``clock_gate``
-with its test enable on ``scan_en``. A gate must be open in every cycle in
-which revision 1 would change any register behind it, the edge that
-clears a pulse, the candidate start and the push and pop of a record
-included, and its enable is a register that holds the next cycle's value
-of that condition. Pulse and event registers stay on ``clk``. The
-equivalence checker must prove the synthesized netlist equal to revision
-1's patched RTL, with each gate read as the load enable of its
-flip-flops, before the gates enter rtl/.
+Revision B adds the 14 gates in the next table to the lane gates of
+revision 1. Each is an ``sg13g2_slgcp_1`` behind ``clock_gate``, with its
+test enable on ``scan_en``, so every gate is open in scan shift. A gate
+must be open in every cycle in which revision 1 would change any register
+behind it, the edge that clears a pulse, the candidate start and the push
+and pop of a record included. Its enable is a register, reset to open,
+that holds the next cycle's value of that condition. Pulse and event
+registers stay on ``clk``. The flip-flop counts are those of the
+synthesized netlist of ``leine_acq``, with ``leine_acq8`` in parentheses
+where it differs.
 
-A first set of gates (the peak detector's scan control and record queue,
-the crossbar, the sequencer's counters and broadcast registers, and the
-settings, shadow and template registers of ``cfg_regs``) passed the
-testbench on both levels, but the proof ended without a verdict in every
-mode of the checker, so the set is not in this tree. Two groups cannot be
-gated under the rule above at all. The peak detector's bank word,
-squares, metrics and leaders (1,324 flip-flops) and the banks' sums load
-in every cycle from the banks' capture flip-flops, whose value changes
-with every read of the lanes, so revision 1 changes them in nearly every
-cycle of the workload.
+.. table:: Clock gates of revision B
+
+   ===============================  ===========  ====================================  ===========================================
+   Gate                             Flip-flops   Registers behind the gate             Enable, registered from
+   ===============================  ===========  ====================================  ===========================================
+   ``u_peak.u_peak_gate``           122          scan state, scan address, read and    ``scan_start_next``, ``scan_start``, a
+                                                 valid chain, candidate's channel,     state other than idle, or any stage of the
+                                                 threshold and sequence, running peak  read and valid chain up to ``pair_valid``
+   ``u_peak.u_queue_gate``          260          record queue, ``d_valid``,            a record queued next cycle, the finish
+                                                 ``d_data``, ``records_waiting``       state, or the last scan address
+   ``u_crossbar.u_xbar_gate``       352          bank registers of the crossbar        any lane clock enable
+   ``u_bank[*].u_rmw_gate``         8 x 93       product and address stages of the     the crossbar enable of the last three
+                                                 read-modify-write                     cycles (``bank_clk_en``)
+   ``u_sequencer.u_seq_gate``       280 (308)    lane ranks, sequence number, next     a queued window, ``window_done``, or a
+                                                 block counters, sample read, block    state of prepare, run, drain or abort
+                                                 broadcast, pair counters
+   ``u_cfg.u_cfg_gate_write``       734          shadow settings and template          ``acc_start`` of the register bridge
+   ``u_cfg.u_cfg_gate_update``      92 (94)      active settings                       the next value of ``update_pending``
+   ===============================  ===========  ====================================  ===========================================
+
+``bank_clk_en`` stays set for three cycles after the crossbar enable,
+because the product stage copies the crossbar one edge later, the
+add stage two and the write address three. The banks' valid chain, their
+capture flip-flops, their sums and the macros stay on ``clk``. The sums
+follow the capture flip-flops, and the capture flip-flops follow the
+macro's DOUT, which the equivalence checker compares only at the macro's
+pins. Neither they nor the macro clock pins can be gated under the rule above,
+and each macro keeps its clock pins and its 32 capture flip-flops
+on one ungated branch (section 11). For the same reason the peak
+detector's bank word, squares, metrics and leaders (1,324 flip-flops),
+which load in every cycle from the capture flip-flops, stay on ``clk``.
+The sequencer's phase terms follow BIN_STEP and RATE_STEP, which the
+register reset clears at any moment, and stay on ``clk`` with the
+sequencer's control and the lane clock enables. ``CHMASK``, the sticky
+bits, the counters and the engine's template read stay on ``clk`` in
+``cfg_regs``.
+
+The gates are checked three ways. The equivalence checker compares the
+synthesized netlist with revision 1's patched RTL, register by register,
+with each gate read as the load enable of its flip-flops (``make
+gate-proof``). A simulation runs revision 1's RTL and revision B's RTL
+side by side on the same random inputs and fails on the first cycle in
+which an output or a register behind a gate differs (``make lockstep``).
+The idle simulation of section 19.4 fails on any gate that clocks while
+the block is idle.
 
 19.4 Power
 ----------
