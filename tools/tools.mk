@@ -126,49 +126,73 @@ define run_equivalence_released
 	grep -h "Verdict" $(1)/equivalence.log
 endef
 
-# Revision B's netlist against revision 1's RTL, from both resets with
-# scan_en and test_mode held low as in functional mode. Each clock gate
-# is read as the load enable of its flip-flops. The gate enables have no
-# partner in revision 1, and paired registers are refused for them
-# (INCONCLUSIVE, unmatched-registers), so the registers stay free and the
-# hints written by gate_hints.py pair every register of revision 1 with
-# its namesake and state what each enable covers. The checker proves
-# that relation and believes none of it.
-# $(1) work folder, $(2) netlist, $(3) hints folder, $(4) reference RTL,
-# $(5) the exit code that passes (0 equivalent, 1 not equivalent)
+# The clock gate proof is a chain of two jobs with one claim: from both
+# resets, with scan_en and test_mode held low as in functional mode, and
+# each clock gate read as the load enable of its flip-flops. The first job
+# proves the enable form of revision 1 (its lane gates written as load
+# enables, then synthesized) against revision 1's RTL. The second proves
+# revision B's netlist against that netlist, with the hints of
+# gate_hints.py, which the checker proves and does not believe. The enable
+# form is needed because the checker works out the next state of an inv
+# line as if every flip-flop were clocked, also behind a clock gate, and
+# the crossbar's line reads the lane outputs.
 GATE_PROOF_ENABLES ?= tests/gate_proof/enables.txt
-GATE_PROOF_BUDGET  ?= 1200
+GATE_PROOF_BUDGET  ?= 1500
 
-define run_gate_proof
+define gate_proof_claim
+	  echo "mode: reset"; \
+	  echo "reset: {rst_n: 0, reg_rst_n: 0}"; \
+	  echo "reset_cycles: 3"; \
+	  echo "golden_x: dont_care"; \
+	  echo "clock: ['clk', 'reg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "liberty_files: [$(foreach lib,$(VIEW_SLOW_LIBS),'$(realpath $(lib))',)]" | sed 's/,]/]/'; \
+	  echo "verilog_design1_top: leine_acq"; \
+	  echo "verilog_design2_top: leine_acq"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(GATE_PROOF_BUDGET)";
+endef
+
+# $(1) work folder, $(2) the exit code that passes
+define run_gate_job
+	cd $(1) && { $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; echo $$? > exit_code; }
+	grep -h "Verdict" $(1)/equivalence.log || { tail -5 $(1)/equivalence.log; exit 1; }
+	test "$$(cat $(1)/exit_code)" = "$(2)" \
+	  || { echo "equivalence check ended with exit $$(cat $(1)/exit_code), not $(2)"; exit 1; }
+endef
+
+# The enable form's netlist against revision 1's RTL
+# $(1) work folder, $(2) netlist, $(3) its hints folder, $(4) reference RTL
+define run_gate_lanes
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(2) $(1)/in/netlist.v
 	cp -r $(3) $(1)/in/hints
 	$(SYNTHESIS) ref --top leine_acq $(foreach lib,$(VIEW_SLOW_LIBS),--lib $(lib)) \
 	  -D $(LANE_DEFINE) -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(4) \
 	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-	$(PYTHON) tools/gate_hints.py $(1)/in/ref.v $(1)/in/netlist.v $(GATE_PROOF_ENABLES) $(1)/in/gate.lec
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: leine_acq"; \
-	  echo "verilog_design2_top: leine_acq"; \
-	  echo "liberty_files: [$(foreach lib,$(VIEW_SLOW_LIBS),'$(realpath $(lib))',)]" | sed 's/,]/]/'; \
-	  echo "mode: reset"; \
-	  echo "reset: {rst_n: 0, reg_rst_n: 0}"; \
-	  echo "reset_cycles: 3"; \
-	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk', 'reg_clk']"; \
-	  echo "control_rule: off"; \
-	  echo "clock_gates: as_enables"; \
-	  echo "constants: {scan_en: 0, test_mode: 0}"; \
-	  echo "hints: ['in/hints', 'in/gate.lec']"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: $(GATE_PROOF_BUDGET)"; } > $(1)/job.yaml
-	cd $(1) && { $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; echo $$? > exit_code; }
-	grep -h "Verdict" $(1)/equivalence.log || { tail -5 $(1)/equivalence.log; exit 1; }
-	test "$$(cat $(1)/exit_code)" = "$(5)" \
-	  || { echo "equivalence check ended with exit $$(cat $(1)/exit_code), not $(5)"; exit 1; }
+	  echo "hints: ['in/hints']"; \
+	  $(gate_proof_claim) } > $(1)/job.yaml
+	$(call run_gate_job,$(1),0)
+endef
+
+# Revision B's netlist against the enable form's netlist
+# $(1) work folder, $(2) enable form's netlist, $(3) netlist,
+# $(4) the exit code that passes (0 equivalent, 1 not equivalent)
+define run_gate_proof
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/netlist.v
+	$(PYTHON) tools/gate_hints.py $(1)/in/golden.v $(1)/in/netlist.v $(GATE_PROOF_ENABLES) $(1)/in/gate.lec
+	{ echo "input_paths: ['in/golden.v', 'in/netlist.v']"; \
+	  echo "hints: ['in/gate.lec']"; \
+	  $(gate_proof_claim) } > $(1)/job.yaml
+	$(call run_gate_job,$(1),$(4))
 endef
 
 # ----------------------------------------------------------------------
