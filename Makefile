@@ -459,19 +459,27 @@ lef-compare: $(VIEWS_DIR)/manifest.txt
 
 # Revision B's synthesized netlist against revision 1's RTL, rebuilt from
 # the release commit: its rtl/, the channel mask patch of that commit, and
-# the one intended difference, CHMASK cleared through D. The fault target
-# plants a gate enable that misses an edge and passes only when the proof
-# finds the netlist not equivalent.
+# the one intended difference, CHMASK cleared through D. The proof runs
+# through the enable form of revision 1, the same RTL with the lane clock
+# gates written as load enables, so that the crossbar's enable condition
+# can be proved (Leine-ACQ build tools, section 4). Its netlist is proved
+# against revision 1's RTL, then revision B's netlist against it. The
+# fault target plants a gate enable that misses an edge and passes only
+# when the proof finds the netlist not equivalent.
 REV1_COMMIT          := 240d694
 GATE_REF_DIR         := $(BUILD)/gate_proof/rev1
 GATE_REF_PATCH       := tests/gate_proof/chmask_sync_clear.patch
+GATE_FORM_DIR        := $(BUILD)/gate_proof/enable_form
+GATE_FORM_PATCH      := tests/gate_proof/lane_enables.patch
+GATE_FORM_NETLIST    := $(GATE_FORM_DIR)/synth/leine_acq.v
+GATE_LANES_DIR        = $(realpath build)/$(LEVEL)/gate_proof/lanes
 GATE_PROOF_DIR        = $(realpath build)/$(LEVEL)/gate_proof/equiv
 GATE_FAULT_DIR       := $(BUILD)/gate_fault
 GATE_FAULT_PATCH     := tests/faults/gate_enable_bad.patch
 GATE_FAULT_PROOF_DIR  = $(realpath build)/$(LEVEL)/gate_fault/equiv
 GATE_FAULT_RTL_FILES := $(patsubst rtl/%,$(GATE_FAULT_DIR)/rtl/%,$(RTL_FILES))
 
-.PHONY: gate-reference gate-proof gate-proof-fault
+.PHONY: gate-reference gate-enable-form gate-lanes gate-proof gate-proof-fault
 
 gate-reference:
 	@git cat-file -e "$(REV1_COMMIT)^{commit}" 2>/dev/null \
@@ -483,17 +491,29 @@ gate-reference:
 	patch -p1 --no-backup-if-mismatch -d $(GATE_REF_DIR) < $(GATE_REF_DIR)/eco/chmask/rtl.patch
 	patch -p1 --no-backup-if-mismatch -d $(GATE_REF_DIR) < $(GATE_REF_PATCH)
 
-gate-proof: $(NETLIST) gate-reference
-	$(call run_gate_proof,$(GATE_PROOF_DIR),$(NETLIST),$(SYNTH_DIR)/hints,$(GATE_REF_DIR)/rtl/*.v,0)
+# The file list is read when the recipe is expanded, after gate-reference.
+gate-enable-form: private RTL_FILES = $(patsubst $(GATE_REF_DIR)/%,$(GATE_FORM_DIR)/%,$(shell ls $(GATE_REF_DIR)/rtl/*.v))
+gate-enable-form: $(VIEW_LIBS) gate-reference
+	rm -rf $(GATE_FORM_DIR)
+	mkdir -p $(GATE_FORM_DIR)/synth
+	cp -r $(GATE_REF_DIR)/rtl $(GATE_FORM_DIR)/
+	patch -p1 --no-backup-if-mismatch -d $(GATE_FORM_DIR) < $(GATE_FORM_PATCH)
+	$(call run_synthesis,$(GATE_FORM_DIR)/synth,$(FLOW_SDC))
+
+gate-lanes: gate-enable-form
+	$(call run_gate_lanes,$(GATE_LANES_DIR),$(GATE_FORM_NETLIST),$(GATE_FORM_DIR)/synth/hints,$(GATE_REF_DIR)/rtl/*.v)
+
+gate-proof: $(NETLIST) gate-lanes
+	$(call run_gate_proof,$(GATE_PROOF_DIR),$(GATE_FORM_NETLIST),$(NETLIST),0)
 
 gate-proof-fault: private RTL_FILES := $(GATE_FAULT_RTL_FILES)
-gate-proof-fault: $(VIEW_LIBS) gate-reference
+gate-proof-fault: $(VIEW_LIBS) gate-enable-form
 	rm -rf $(GATE_FAULT_DIR)
 	mkdir -p $(GATE_FAULT_DIR)/synth
 	cp -r rtl $(GATE_FAULT_DIR)/
 	patch -p1 --no-backup-if-mismatch -d $(GATE_FAULT_DIR) < $(GATE_FAULT_PATCH)
 	$(call run_synthesis,$(GATE_FAULT_DIR)/synth,$(FLOW_SDC))
-	$(call run_gate_proof,$(GATE_FAULT_PROOF_DIR),$(GATE_FAULT_DIR)/synth/leine_acq.v,$(GATE_FAULT_DIR)/synth/hints,$(GATE_REF_DIR)/rtl/*.v,1)
+	$(call run_gate_proof,$(GATE_FAULT_PROOF_DIR),$(GATE_FORM_NETLIST),$(GATE_FAULT_DIR)/synth/leine_acq.v,1)
 
 # ----------------------------------------------------------------------
 # Lockstep simulation
