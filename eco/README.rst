@@ -12,9 +12,14 @@ descriptions, synthesizes the copy, and runs the metal-only ECO stage
 routed database as the folder's map says. Every cell of the base keeps its
 master, place and orientation.
 
-The folder ``trial`` is the trial of release 1.2, which is never
-released. It sets the metal revision to 1 and rebuilds the control bit
-``enable`` of ``cfg_regs`` on spare cells of the ``cfg`` island.
+The folder ``trial`` holds the trial, which is never released. It
+rebuilds the control bit ``enable`` of ``cfg_regs`` on spare cells of the
+``cfg`` island and moves the metal revision up by one. It was written for
+release 1.2 on revision A, where it set the revision from 0 to 1, and is
+now mapped onto revision B, where it sets the revision from 1 to 2. Bit 0
+is lowered by the map itself, because ``eco_revision`` only raises a bit,
+and bit 1 is raised by ``eco_revision``. Its results on both bases are
+kept in the record of the ECO trial.
 
 The folder ``chmask`` was release 1.3, revision 1 of both levels, which
 added the channel record mask CHMASK at address 0x09 (Leine-ACQ
@@ -179,6 +184,10 @@ database. The commands are given below.
 
    make eco-trial LEVEL=leine_acq8 THREADS=6
    make eco-trial-signoff LEVEL=leine_acq8
+
+On revision B the trial's ECO stage and its sign-off checks pass, but its
+equivalence step ends undecided, so ``make eco-trial`` fails (Metal-only
+ECO trial, section 7.3).
 
 ``ECO_PATCH`` names another patch folder and ``ECO_NAME`` another build
 folder under ``build/LEVEL``. Each step reruns when its inputs change,
