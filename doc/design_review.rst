@@ -354,26 +354,28 @@ run. The findings are listed in the table below.
    | Case | Failing case                             | Severity | Fix, or reason for none                  | Covered by               |
    +======+==========================================+==========+==========================================+==========================+
    | G1   | The power targets asked for more than    | high     | Workload power at most 93% of revision   | Revision 1 measured by   |
-   |      | the planned gates can remove. The lanes  |          | 1's on leine_acq and 95% on leine_acq8,  | unit and kind, workload  |
-   |      | already close their gates between        |          | idle power at most 35% of revision 1's   | and idle, on the rebuilt |
-   |      | candidates, and the workload keeps       |          | idle figure. The means no longer count   | release 1.3 layouts of   |
-   |      | lanes, crossbar and banks busy in about  |          | on the lanes and add the sequencer's     | both levels              |
-   |      | 98% of its cycles, so what it clocks for |          | counters and broadcast registers while   | (runs/power_rev1.rst).   |
-   |      | nothing is the peak detector, cfg_regs   |          | idle.                                    | Revision B's measurement |
-   |      | and their share of the tree, 18.4 mW at  |          |                                          | with its gates is not    |
-   |      | most. The idle target of 25% left about  |          |                                          | made, because the gates  |
-   |      | 8 mW for the trunk, sequencer, loader,   |          |                                          | are not in this tree     |
-   |      | bridge and over 200 ungated spare        |          |                                          | (specification, section  |
-   |      | flip-flops.                              |          |                                          | 19.3)                    |
+   |      | the planned gates can remove. The lanes  |          | 1's on leine_acq and 95% on leine_acq8,  | unit and kind            |
+   |      | already close their gates between        |          | idle power at most 35% of revision 1's   | (runs/power_rev1.rst),   |
+   |      | candidates, and the workload keeps       |          | idle figure. The means no longer count   | and revision B with its  |
+   |      | lanes, crossbar and banks busy in about  |          | on the lanes and add the sequencer's     | 14 gates in runs 81 and  |
+   |      | 98% of its cycles, so what it clocks for |          | counters and broadcast registers while   | 82                       |
+   |      | nothing is the peak detector, cfg_regs   |          | idle.                                    | (runs/gates_rev_b.rst):  |
+   |      | and their share of the tree, 18.4 mW at  |          |                                          | 139.9 and 188.2 mW at    |
+   |      | most. The idle target of 25% left about  |          |                                          | workload, 17.3 and 17.6  |
+   |      | 8 mW for the trunk, sequencer, loader,   |          |                                          | mW at idle. All four     |
+   |      | bridge and over 200 ungated spare        |          |                                          | targets are missed and   |
+   |      | flip-flops.                              |          |                                          | open in signoff/pending. |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------+
-   | G2   | Gate enables that follow a unit's busy   | high     | A gate is open in every cycle in which   | Open. A first gated RTL  |
-   |      | phase miss the edges at both ends: a     |          | revision 1 would change any register     | passed the locked        |
-   |      | record pushed into an empty queue is     |          | behind it, the pulse-clearing edge, the  | testbench on both        |
-   |      | lost, RECORDS counts up every cycle      |          | candidate start and the push and pop of  | levels, but its proof    |
-   |      | after a pop, CANDIDATES runs away after  |          | a record included, with the enable taken | (G4) ended without a     |
-   |      | a scan, and CLIPPED reads 4 for three    |          | as the registered next state of that     | verdict, so it is not in |
-   |      | clipped candidates.                      |          | condition. Pulse and event registers     | this tree                |
-   |      |                                          |          | stay on clk.                             |                          |
+   | G2   | Gate enables that follow a unit's busy   | high     | A gate is open in every cycle in which   | The gate proof of G4 on  |
+   |      | phase miss the edges at both ends: a     |          | revision 1 would change any register     | both levels; make        |
+   |      | record pushed into an empty queue is     |          | behind it, the pulse-clearing edge, the  | lockstep, three seeds of |
+   |      | lost, RECORDS counts up every cycle      |          | candidate start and the push and pop of  | 10^6 cycles on each      |
+   |      | after a pop, CANDIDATES runs away after  |          | a record included, with the enable taken | level with no            |
+   |      | a scan, and CLIPPED reads 4 for three    |          | as the registered next state of that     | difference, which        |
+   |      | clipped candidates.                      |          | condition. Pulse and event registers     | stopped the faulty copy  |
+   |      |                                          |          | stay on clk.                             | at cycle 29,585; the     |
+   |      |                                          |          |                                          | locked testbench on both |
+   |      |                                          |          |                                          | levels.                  |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------+
    | G3   | On revision 1 no masked record escapes a | high     | The register reset clears CHMASK through | make reset-race on both  |
    |      | register reset only because the reset    |          | its D input, so the abort leads the      | revision-B layouts       |
@@ -391,17 +393,20 @@ run. The findings are listed in the table below.
    |      |                                          |          |                                          | levels; the reset-value  |
    |      |                                          |          |                                          | simulation               |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------+
-   | G4   | A bench that watches gated clocks must   | high     | The equivalence checker proves the       | The edge count of        |
-   |      | read internal nets, which sign-off's     |          | synthesized netlist equal to revision    | tests/idle_tb.sv on      |
-   |      | bench rules forbid, the locked testbench |          | 1's patched RTL, each clock gate read as | revision 1 and revision  |
-   |      | has no run to spare, and a gate that     |          | a load enable. The idle power simulation | B of both levels, seen   |
-   |      | misses an edge shows only where the      |          | counts each gated clock's edges and      | to fail with             |
-   |      | bench happens to read a counter.         |          | fails on a gate that should be closed    | u_lane_gate[0] tied open |
-   |      |                                          |          | and is not.                              | (runs/power_rev1.rst).   |
-   |      |                                          |          |                                          | The proof is open: it    |
-   |      |                                          |          |                                          | ended without a verdict  |
-   |      |                                          |          |                                          | in every mode tried, and |
-   |      |                                          |          |                                          | so did its fault copy    |
+   | G4   | A bench that watches gated clocks must   | high     | The equivalence checker proves the       | make gate-proof,         |
+   |      | read internal nets, which sign-off's     |          | synthesized netlist equal to revision    | EQUIVALENT on both       |
+   |      | bench rules forbid, the locked testbench |          | 1's patched RTL, each clock gate read as | levels through the       |
+   |      | has no run to spare, and a gate that     |          | a load enable. The idle power simulation | enable form of revision  |
+   |      | misses an edge shows only where the      |          | counts each gated clock's edges and      | 1. On the copy whose     |
+   |      | bench happens to read a counter.         |          | fails on a gate that should be closed    | enable drops its         |
+   |      |                                          |          | and is not.                              | scan_start term it ended |
+   |      |                                          |          |                                          | INCONCLUSIVE, not NOT    |
+   |      |                                          |          |                                          | EQUIVALENT (the          |
+   |      |                                          |          |                                          | difference lies 27,000   |
+   |      |                                          |          |                                          | cycles deep), which is   |
+   |      |                                          |          |                                          | open. The edge count on  |
+   |      |                                          |          |                                          | both revision-B layouts, |
+   |      |                                          |          |                                          | @@IDLEF@@                |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------+
    | G5   | leine_acq measured 146.4 um against the  | medium   | Islands on a hexagonal grid with rows on | The spare report of both |
    |      | 150 um bound with the islands of section |          | the core edges, added to 135 um with the | revision-B layouts,      |

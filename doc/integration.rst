@@ -408,9 +408,52 @@ build/name/rev1/views, with their manifest and the check of their timing
 models against the netlist. That target is in the release commit
 ``240d694``, from which ``make rev-a`` rebuilds revision 1 in
 build/revision_a/name. The views of this tree's ``make views`` are those
-of revision B, which is not released. They follow the table above. A chip that takes
-revision 1 takes the new views of the level that it carries and redoes
-its metal fill over the block.
+of revision B (section 8.2). A chip that takes revision 1 takes the views
+of that commit for the level that it carries and redoes its metal fill
+over the block.
+
+
+8.2 Revision B
+--------------
+
+Release 2.0 is revision B of both levels, a new base of all layers for the
+second mask set of the receiver ASIC. It has the function, registers,
+ports, outline, pins, clocks, modes, resets and budgets of revision 1, so
+it is a drop-in for it. The channel record mask is now in the RTL, and
+``CHMASK`` is cleared by the register reset through its D input, one clock
+after the abort of a running candidate (specification, section 19.2).
+Fourteen clock gates in the RTL stop the clocks of the peak detector's
+scan control and record queue, the crossbar, the banks' product stages,
+the sequencer's counters and the register file while they hold still
+(specification, section 19.3).
+
+The ID register is that of revision 1, 0x4C41_0106 on ``leine_acq`` and
+0x4C41_0108 on ``leine_acq8``, because REVISION names the register map,
+which is unchanged. Software needs no change. The chip tells revision B
+from revision 1 by its own ID code, which changes with the mask set. A
+metal fix of revision B takes REVISION 2.
+
+The chip takes the new views of the level that it carries. The LEF
+outline and pins equal revision 1's (``make lef-compare``), and the
+timing models, netlist, SPEF and GDS are new. The power that the chip's
+budget needs is given in the next table, at the slow corner in func. The
+workload figure is sign-off's, on the testbench's workload run. The idle
+figure comes from the idle simulation of the specification, section 19.4:
+the block configured with every lane on, no window offered, ``d_ready``
+high and the register port quiet.
+
+.. table:: Power of revision B against revision 1, slow corner, func
+
+   ==============  ==================  ==================  ==============  ==============
+   Level           Workload, rev. 1    Workload, rev. B    Idle, rev. 1    Idle, rev. B
+   ==============  ==================  ==================  ==============  ==============
+   ``leine_acq``   145.80 mW           139.94 mW           31.46 mW        17.26 mW
+   ``leine_acq8``  193.28 mW           188.24 mW           32.29 mW        17.62 mW
+   ==============  ==================  ==================  ==============  ==============
+
+The power by corner and mode of section 4 is that of revision B (``make
+power-corners``). Revision B misses the power targets of its
+specification. The record of both levels is runs/power_rev_b.rst.
 
 
 9. Not run
