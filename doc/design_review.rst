@@ -406,7 +406,11 @@ run. The findings are listed in the table below.
    |      |                                          |          |                                          | cycles deep), which is   |
    |      |                                          |          |                                          | open. The edge count on  |
    |      |                                          |          |                                          | both revision-B layouts, |
-   |      |                                          |          |                                          | @@IDLEF@@                |
+   |      |                                          |          |                                          | seen to fail with        |
+   |      |                                          |          |                                          | u_peak.u_peak_gate tied  |
+   |      |                                          |          |                                          | open                     |
+   |      |                                          |          |                                          | (runs/gates_rev_b.rst,   |
+   |      |                                          |          |                                          | section 2.3).            |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------+
    | G5   | leine_acq measured 146.4 um against the  | medium   | Islands on a hexagonal grid with rows on | The spare report of both |
    |      | 150 um bound with the islands of section |          | the core edges, added to 135 um with the | revision-B layouts,      |

@@ -90,6 +90,14 @@ figure. The record of each run is named in the last column.
    74   411bf82     6      sign-off   +0.187    0          +0.081    -          0     3.191       revision_b.rst
    75   41919d8     8      sign-off   +0.212    0          +0.075    -          0     3.518       revision_b.rst
    76   41919d8     6      sign-off   +0.187    0          +0.081    -          0     3.191       revision_b.rst
+   77   work tree   8      routed     +0.170    0          +0.070    -          0     -           gates_rev_b.rst
+   78   work tree   6      routed     +0.147    0          +0.079    -          0     -           gates_rev_b.rst
+   79   work tree   8      sign-off   +0.159    0          +0.005    -          0     3.535       gates_rev_b.rst
+   80   work tree   6      routed     -0.778    -2.033     +0.069    -          0     -           gates_rev_b.rst
+   81   c70c743     8      sign-off   +0.209    0          +0.027    -          0     3.534       gates_rev_b.rst
+   82   c70c743     6      sign-off   +0.166    0          +0.074    -          0     3.198       gates_rev_b.rst
+   83   ee9aaea     8      release    @@S83@@   0          @@H83@@   -          0     3.534       release_2.0.rst
+   84   ee9aaea     6      release    @@S84@@   0          @@H84@@   -          0     3.198       release_2.0.rst
    ===  ==========  =====  =========  ========  =========  ========  =========  ====  ==========  ======================
 
 Area is the placed design area (standard cells and macros), from the layout
@@ -159,3 +167,12 @@ check against the revision-1 figures. The rebuild of revision A from its
 release commit, and the power of revision 1 by unit and kind, are in
 revision_a.rst and power_rev1.rst.
 
+Runs 77 to 82 are the layouts of revision B with its clock gates. Runs 77
+and 78 hold the first six gates and runs 79 to 82 all 14, built in a work
+tree whose flow and RTL were later landed as the commits up to
+``c70c743``; the flow's own timing after its ECO stage is given for runs
+77, 78 and 80. Run 79 failed the electrical check (0.405 ns at a gate's
+clock pin) and the record check, and run 80 was stopped after a detour of
+the ECO's routing (gates_rev_b.rst, section 3). Runs 81 and 82 are the
+whole sign-off runs with --record of the release layouts, and runs 83 and
+84 the --release runs of the release commit on the same DEF files.
