@@ -158,8 +158,9 @@ figures are estimates, because no scan shift was simulated for power.
 They assume both clocks at 25 MHz, every flip-flop output toggling in half
 of the shift cycles, and the SRAMs not selected. The SRAM enables come from
 flip-flops, so random patterns can select them during shift, and that case
-was not estimated. Sign-off's own power check gives 143.01 mW for
-``leine_acq`` and 191.30 mW for ``leine_acq8`` at the slow corner in func,
+was not estimated. The table is that of revision B, the layouts of
+release 2.0. Sign-off's own power check gives 139.94 mW for ``leine_acq``
+and 188.24 mW for ``leine_acq8`` at the slow corner in func, 0.28% and
 0.27% above the table, because it reads the SRAM views with combinational
 output arcs.
 
@@ -169,12 +170,12 @@ output arcs.
    Mode   Corner           ``leine_acq``   ``leine_acq8``  ``leine_acq``   ``leine_acq8``
                            total (mW)      total (mW)      current (mA)    current (mA)
    =====  ===============  ==============  ==============  ==============  ==============
-   func   slow_1p08V_125C  142.62          190.79          132.1           176.7
-   func   typ_1p20V_25C    173.48          231.79          144.6           193.2
-   func   fast_1p32V_m40C  215.13          287.79          163.0           218.0
-   shift  slow_1p08V_125C  58.57           73.72           54.2            68.3
-   shift  typ_1p20V_25C    69.83           87.33           58.2            72.8
-   shift  fast_1p32V_m40C  86.53           107.89          65.6            81.7
+   func   slow_1p08V_125C  139.55          187.73          129.2           173.8
+   func   typ_1p20V_25C    169.37          227.73          141.1           189.8
+   func   fast_1p32V_m40C  209.97          282.66          159.1           214.1
+   shift  slow_1p08V_125C  58.75           74.05           54.4            68.6
+   shift  typ_1p20V_25C    69.92           87.59           58.3            73.0
+   shift  fast_1p32V_m40C  86.59           108.14          65.6            81.9
    =====  ===============  ==============  ==============  ==============  ==============
 
 The SRAMs take 34.4 mW of ``leine_acq``'s and 59.8 mW of ``leine_acq8``'s
@@ -191,10 +192,9 @@ grid up to these pins within the 2.5% budget.
    ==================================  ==================  ==================
    Figure                              ``leine_acq``       ``leine_acq8``
    ==================================  ==================  ==================
-   VDD drop of the block               0.767 mV (0.0710%)  0.752 mV (0.0696%)
-   VSS drop of the block               0.820 mV (0.0759%)  1.030 mV (0.0954%)
+   Drop of the block, VDD and VSS      1.021 mV (0.0945%)  0.934 mV (0.0865%)
    Budget, 2.5% of 1.08 V              27.00 mV            27.00 mV
-   Left to the chip's grid             26.18 mV (2.424%)   25.97 mV (2.405%)
+   Left to the chip's grid             25.98 mV (2.405%)   26.07 mV (2.414%)
    ==================================  ==================  ==================
 
 Only the slow corner in func was analysed for IR drop. The fast corner in

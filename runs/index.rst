@@ -96,8 +96,8 @@ figure. The record of each run is named in the last column.
    80   work tree   6      routed     -0.778    -2.033     +0.069    -          0     -           gates_rev_b.rst
    81   c70c743     8      sign-off   +0.209    0          +0.027    -          0     3.534       gates_rev_b.rst
    82   c70c743     6      sign-off   +0.166    0          +0.074    -          0     3.198       gates_rev_b.rst
-   83   ee9aaea     8      release    @@S83@@   0          @@H83@@   -          0     3.534       release_2.0.rst
-   84   ee9aaea     6      release    @@S84@@   0          @@H84@@   -          0     3.198       release_2.0.rst
+   83   ee9aaea     8      release    +0.209    0          +0.027    -          0     3.534       release_2.0.rst
+   84   ee9aaea     6      release    +0.166    0          +0.074    -          0     3.198       release_2.0.rst
    ===  ==========  =====  =========  ========  =========  ========  =========  ====  ==========  ======================
 
 Area is the placed design area (standard cells and macros), from the layout

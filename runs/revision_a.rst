@@ -34,7 +34,16 @@ DEFs. The proofs are those of the 240d694 tree, the revision-1 netlist
 with its scan chains against the patched RTL, in mode replace with
 clock gates read as enables.
 
-2. What is not run
+2. Rebuild for release 2.0
+==========================
+
+The target ran again for both levels in a clean clone of ``9b77a0c``, as
+part of release 2.0, and all four DEFs matched (``leine_acq.def: OK``
+each). It now also writes revision 1's abstract with the layout step of
+the release commit's views, which ``make lef-compare`` reads
+(runs/release_2.0.rst, section 5).
+
+3. What is not run
 ==================
 
 The sign-off of revision A is not run again. It stands as recorded in
