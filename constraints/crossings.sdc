@@ -11,8 +11,11 @@ set crossing_bound $clk_period
 
 set reset_inputs [get_ports {rst_n reg_rst_n}]
 
-# Both resets are asserted asynchronously and released through two-stage
-# synchronizers, so their paths are bounded to one core period instead of timed.
+# In clk both resets enter through two-stage synchronizers that assert and
+# release on clk edges; in reg_clk they clear two-stage synchronizers at
+# once. rst_n also masks s_ready and d_valid at the ports. None of these
+# paths has a clock relation, so each is bounded to one core period
+# instead of timed.
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 # Assertion may come at any time, so no hold relation exists.
 set_false_path -hold -from $reset_inputs

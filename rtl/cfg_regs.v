@@ -128,7 +128,9 @@ module cfg_regs #(
   wire        update_copy;
   wire        update_next;
 
-  assign update_copy = update_pending && idle;
+  // After a core reset the copy waits for the synchronized release, so it
+  // is made when the core leaves reset.
+  assign update_copy = update_pending && idle && core_rst_n;
   assign update_next = !update_copy && (update_pending || (write_ctrl && acc_wdata[1]));
 
   // ----------------------------------------------------------------------
@@ -257,8 +259,7 @@ module cfg_regs #(
   wire [4:0] sticky_clear;
   wire       read_status;
 
-  // The core reset is sampled as data on purpose. It stays low for many cycles, so a
-  // metastable first sample only delays the flag by one cycle.
+  // CORE_RESET takes the synchronized core reset as data, which changes only at clk edges.
   assign sticky_set   = {refuse_pending, refuse_tstep, refuse_lane_en, refuse_template, !core_rst_n};
   assign sticky_clear = (write_status ? acc_wdata[5:1] : 5'd0) & sticky_read;
   assign read_status  = read_access && (acc_addr == ADDR_STATUS);

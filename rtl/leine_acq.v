@@ -52,33 +52,62 @@ module leine_acq #(
   wire port_rst_n;
   wire bridge_rst_n;
 
-  reset_sync u_core_rst_sync (
+  // In clk both resets are asserted as well as released on clk edges. The
+  // engine, the register file and the bridge take each other's state and
+  // cfg_rst_n as data, so every flip-flop must see a reset change at the
+  // same edge. In reg_clk, which may run slowly, assertion stays
+  // asynchronous. The reg_clk side holds only reg_port, whose holding
+  // registers reload the fields that the master keeps stable.
+
+  reset_sync #(
+    .ASYNC_ASSERT (0)
+  ) u_core_rst_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
 
-  reset_sync u_cfg_rst_sync (
+  reset_sync #(
+    .ASYNC_ASSERT (0)
+  ) u_cfg_rst_sync (
     .clk       (clk),
     .rst_n_in  (reg_rst_n),
     .test_mode (test_mode),
     .rst_n_out (cfg_rst_n)
   );
 
-  reset_sync u_reg_rst_sync (
+  reset_sync #(
+    .ASYNC_ASSERT (1)
+  ) u_reg_rst_sync (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
     .test_mode (test_mode),
     .rst_n_out (reg_rst_sync_n)
   );
 
-  reset_sync u_core_rst_reg_sync (
+  reset_sync #(
+    .ASYNC_ASSERT (1)
+  ) u_core_rst_reg_sync (
     .clk       (reg_clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_reg_n)
   );
+
+  // The engine takes the core reset at the second or third clk edge after
+  // rst_n falls and leaves it two edges after rst_n rises. The stream's
+  // s_ready and the link's d_valid fall with rst_n itself, so neither port
+  // offers a transfer while rst_n is low, and both stay at their reset
+  // value 0 until the engine leaves reset. The pin reaches these two
+  // outputs and no D input. A sample beat that the engine takes or a
+  // record that it pops in the edges before the reset reaches it is lost
+  // with the open window and the record FIFO, which the core reset clears.
+  wire s_ready_core;
+  wire d_valid_core;
+
+  assign s_ready = s_ready_core & rst_n;
+  assign d_valid = d_valid_core & rst_n;
 
   // Either reset idles both halves of the register handshake
   assign port_rst_n   = reg_rst_sync_n & core_rst_reg_n;
@@ -210,7 +239,7 @@ module leine_acq #(
     .clk              (clk),
     .rst_n            (core_rst_n),
     .s_valid          (s_valid),
-    .s_ready          (s_ready),
+    .s_ready          (s_ready_core),
     .s_data           (s_data),
     .buf_wen          (buf_wen),
     .buf_waddr        (buf_waddr),
@@ -426,7 +455,7 @@ module leine_acq #(
     .bank_clip         (bank_clip),
     .scan_done         (scan_done),
     .candidate_clipped (candidate_clipped),
-    .d_valid           (d_valid),
+    .d_valid           (d_valid_core),
     .d_ready           (d_ready),
     .d_data            (d_data),
     .records_waiting   (records_waiting),

@@ -130,10 +130,10 @@ always @(posedge peak_clk) begin
     end
 end
 
-// The mask bit of the running candidate's channel is registered, so that
-// the register reset, which clears the mask at once, never reaches push
-// in the same cycle. The channel comes from a copy of cand_channel that
-// takes its next value, beside the record queue.
+// The mask bit of the running candidate's channel is registered, so a
+// mask that the register reset clears reaches push one edge after the
+// abort reaches the scan. The channel comes from a copy of cand_channel
+// that takes its next value, beside the record queue.
 always @(posedge clk) begin
     mask_channel <= (state == STATE_IDLE && scan_start) ? scan_channel : cand_channel;
 end
@@ -383,7 +383,7 @@ wire        finish;
 
 assign record_clip   = |clip_word;
 // The threshold is held from the scan start, because a register reset
-// sets the active one to its maximum at once and would otherwise end a
+// sets the active one to its maximum and would otherwise end a
 // candidate that waits for queue space before the abort arrives.
 assign record_wanted = (peak_metric >= cand_threshold) && !cand_masked;
 assign record        = {cand_channel,

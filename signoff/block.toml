@@ -83,7 +83,7 @@ output_pct = [0.0, 25.0]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "asserted asynchronously and released through a two-stage synchronizer in each clock"
+reason = "in clk each reset enters a two-stage synchronizer that asserts and releases at clk edges; in reg_clk it clears a two-stage synchronizer at once and is released at reg_clk edges; rst_n also masks s_ready and d_valid at the ports"
 
 # In shift the reset bypass takes the pins straight to the flip-flops, and
 # the tester holds them inactive while the chains shift.
