@@ -77,6 +77,7 @@ for level in leine_acq leine_acq8; do
   step "$level.function" signoff run "$config" -j "$THREADS" --out "build/signoff/ci_function_$level" \
     --only lock,design,bench,coverage,mutants
   step "$level.placement" make place LEVEL=$level THREADS="$THREADS"
+  step "$level.reset_domains" make reset-domains LEVEL=$level
   step "$level.early" signoff run "$config" -j "$THREADS" --out "build/signoff/ci_early_$level" \
     --early "$flow/place.def"
   step "$level.scan_shift" make scan-sim LEVEL=$level
@@ -97,6 +98,7 @@ for level in leine_acq leine_acq8; do
   step_join "$level.idle_edges"
 done
 
+step reset_domains_fault make reset-domains-fault LEVEL=leine_acq THREADS="$THREADS"
 step layer_diff_faults "${PYTHON_EXE:-/opt/eda/bin/python3}" tests/faults/layer_diff_bad.py --base build/leine_acq/flow/leine_acq.gds
 step wire_diff_faults "${PYTHON_EXE:-/opt/eda/bin/python3}" tests/faults/def_wire_diff_bad.py
 
