@@ -378,20 +378,21 @@ run. The findings are listed in the table below.
    |      |                                          |          |                                          | levels.                  |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------+
    | G3   | On revision 1 no masked record escapes a | high     | The register reset clears CHMASK through | make reset-race on both  |
-   |      | register reset only because the reset    |          | its D input, so the abort leads the      | revision-B layouts       |
-   |      | window is negative, by 97 ps on          |          | cleared mask by one clock by design.     | (bound -6.9 ns or less,  |
-   |      | leine_acq at the fast corner, a margin   |          | make reset-race times the new window on  | runs/reset_race_LEVEL.tx |
-   |      | that comes from the long mask nets of    |          | each layout.                             | t), which fails on the   |
-   |      | the metal fix. Placed normally, the mask |          |                                          | revision-1 layout, whose |
-   |      | path gets shorter and the window can     |          |                                          | CHMASK registers clear   |
-   |      | open.                                    |          |                                          | through their clear      |
-   |      |                                          |          |                                          | pins; the mask cases of  |
-   |      |                                          |          |                                          | the locked testbench,    |
-   |      |                                          |          |                                          | register reset included, |
-   |      |                                          |          |                                          | in the coverage and      |
-   |      |                                          |          |                                          | mutant runs of both      |
-   |      |                                          |          |                                          | levels; the reset-value  |
-   |      |                                          |          |                                          | simulation               |
+   |      | register reset only because the reset    |          | its D input, so the abort leads the      | layouts: every path from |
+   |      | window is negative, by 97 ps on          |          | cleared mask by one clock by design.     | the clk synchronizers of |
+   |      | leine_acq at the fast corner, a margin   |          | make reset-race times its paths on       | both resets, and those   |
+   |      | that comes from the long mask nets of    |          | each layout.                             | of cfg_rst_n to          |
+   |      | the metal fix. Placed normally, the mask |          |                                          | scan_abort and to each   |
+   |      | path gets shorter and the window can     |          |                                          | CHMASK bit, meets setup  |
+   |      | open.                                    |          |                                          | and hold at the slow and |
+   |      |                                          |          |                                          | fast corners (runs/reset |
+   |      |                                          |          |                                          | _race_LEVEL.txt); the    |
+   |      |                                          |          |                                          | mask cases of the locked |
+   |      |                                          |          |                                          | testbench, register      |
+   |      |                                          |          |                                          | reset included, in the   |
+   |      |                                          |          |                                          | coverage and mutant runs |
+   |      |                                          |          |                                          | of both levels; the      |
+   |      |                                          |          |                                          | reset-value simulation   |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------+
    | G4   | A bench that watches gated clocks must   | high     | The equivalence checker proves the       | make gate-proof,         |
    |      | read internal nets, which sign-off's     |          | synthesized netlist equal to revision    | EQUIVALENT on both       |
@@ -422,3 +423,33 @@ run. The findings are listed in the table below.
 
 A later change of the architecture is reviewed in the same way, and its
 findings are added here as a new round.
+
+7. Reset assertion in clk
+=========================
+
+The finding below was raised against release 2.0, after its layouts were
+signed off, and is mended in release 2.1.
+
+.. table:: Reset assertion
+
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | Case | Failing case                             | Severity | Fix, or reason for none                  | Covered by               |
+   +======+==========================================+==========+==========================================+==========================+
+   | H1   | Both resets were asserted asynchronously | high     | In clk both resets pass through          | make reset-domains on    |
+   |      | in clk, and the engine, the register     |          | synchronizers whose stages are plain     | both levels, no finding  |
+   |      | file and the bridge take them, or        |          | flip-flops, so they assert as well as    | (the 40 holding          |
+   |      | flip-flops that they clear, as data. One |          | release at clk edges and every flip-flop | registers allowed with   |
+   |      | clk edge could take a register reset at  |          | takes them at one edge on a timed path.  | their reason); on        |
+   |      | the sequencer's state and miss it at     |          | rst_n masks s_ready and d_valid at the   | release 2.0's netlists   |
+   |      | buf_release, so the buffer stayed full   |          | ports at once and reaches no D input.    | it lists 2,387           |
+   |      | and s_ready stayed 0 until rst_n; or     |          | The UPDATE copy waits for core_rst_n to  | (leine_acq) and 2,415    |
+   |      | miss it at scan_abort, so a masked       |          | rise. reg_clk keeps asynchronous         | (leine_acq8) storage     |
+   |      | channel's record was sent. A core reset  |          | assertion; its holding registers, which  | elements, and make       |
+   |      | with UPDATE pending could copy part of   |          | carry no reset, are loaded whole at the  | reset-domains-fault      |
+   |      | the shadow settings, so later candidates |          | edge that raises req_level and read by   | fails with 351. make     |
+   |      | ran on a mix of two sets.                |          | clk only after it.                       | reset-race on both       |
+   |      |                                          |          |                                          | layouts. The locked      |
+   |      |                                          |          |                                          | testbench, reset cases   |
+   |      |                                          |          |                                          | included, on both        |
+   |      |                                          |          |                                          | levels.                  |
+   +------+------------------------------------------+----------+------------------------------------------+--------------------------+

@@ -77,9 +77,14 @@ the insertion delay in their arcs.
 =========
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register domain. Both are
-active low, asserted asynchronously, and released inside the block through
-synchronizers of both clocks. The chip can drive them from any reset source
-under the conditions in the following table.
+active low and may fall and rise at any time against either clock. Inside
+the block each passes through a two-stage synchronizer of each clock: in
+``reg_clk`` it is asserted at once and released at ``reg_clk`` edges, and
+in ``clk`` it is asserted as well as released at ``clk`` edges, so the
+engine and the register file take a reset at one ``clk`` edge, the third
+after the pin falls. ``s_ready`` and ``d_valid`` fall with ``rst_n`` at
+once. The chip can drive the resets from any reset source under the
+conditions in the following table.
 
 .. table:: Reset conditions
 
@@ -420,8 +425,8 @@ Release 2.0 is revision B of both levels, a new base of all layers for the
 second mask set of the receiver ASIC. It has the function, registers,
 ports, outline, pins, clocks, modes, resets and budgets of revision 1, so
 it is a drop-in for it. The channel record mask is now in the RTL, and
-``CHMASK`` is cleared by the register reset through its D input, one clock
-after the abort of a running candidate (specification, section 19.2).
+``CHMASK`` is cleared by the register reset through its D input, at the
+edge of the abort of a running candidate (specification, section 19.2).
 Fourteen clock gates in the RTL stop the clocks of the peak detector's
 scan control and record queue, the crossbar, the banks' product stages,
 the sequencer's counters and the register file while they hold still

@@ -75,9 +75,10 @@ below gives their rates in the two modes.
    ========  ============  ===========  ===========  ========================================
 
 A register access is carried out in the ``clk`` domain, so ``clk`` must run
-for a register transfer to complete. Both clocks must run while a reset is
-released, because each reset leaves through synchronizers of both clocks
-(section 10).
+for a register transfer to complete. ``clk`` must run while either reset is
+asserted, because the engine and the register file take both resets at
+``clk`` edges, and both clocks must run while a reset is released, because
+each reset leaves through synchronizers of both clocks (section 10).
 
 
 3. Sample stream
@@ -90,12 +91,12 @@ A beat is taken in a ``clk`` cycle in which ``s_valid`` and ``s_ready`` are
 both 1. The source holds ``s_valid`` and ``s_data`` stable until the beat is
 taken.
 
-``s_ready`` comes from a flip-flop and means that the loader's one-beat
-holding register will be free in the next cycle. The loader empties the
+``s_ready`` comes from a flip-flop, masked by ``rst_n``, and means that the
+loader's one-beat holding register will be free in the next cycle. The loader empties the
 holding register into a sample buffer in the cycle after a beat is taken, so
 it takes one beat every cycle. ``s_ready`` is 0 in only two cases:
 
-- while the core is in reset, and after ``rst_n`` rises until the third
+- while ``rst_n`` is low, and after ``rst_n`` rises until the third
   rising edge of ``clk``, at which ``s_ready`` becomes 1 (two edges for the
   reset synchronizer and one for ``s_ready``, with ``rst_n`` rising at least
   1 ns clear of a ``clk`` edge);
@@ -508,11 +509,12 @@ set, the candidate ends without its record by the rule above, and IDLE
 returns to 1.
 
 A register reset abandons the running candidate (section 10.1) and
-clears CHMASK. On revision 1 the clear acts at once, and on revision B at
-the first ``clk`` edge of the reset, the edge of the abandon. Either way
-the cleared bit reaches the candidate's end one ``clk`` cycle after the
-abandon at the earliest, so a masked candidate that the reset meets gives
-no record. A core reset keeps CHMASK and loses
+clears CHMASK. On revision 1 the clear acts at once. On revision B the
+clear and the abandon are taken at one ``clk`` edge, the third after
+``reg_rst_n`` falls, or the fourth if the reset's synchronizer resolves
+late (section 10.1). Either way the cleared bit reaches the candidate's
+end one ``clk`` cycle after the abandon at the earliest, so a masked
+candidate that the reset meets gives no record. A core reset keeps CHMASK and loses
 the running candidate, and the mask decides the ends of later candidates
 as before. After both resets CHMASK is 0.
 
@@ -661,11 +663,16 @@ steady spacing of records from back-to-back candidates with all built lanes on a
 10.1 Each reset alone
 ---------------------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer of each clock that it reaches. With ``test_mode`` = 1 the reset
-pins reach the flip-flops directly. The table below gives what each reset
-does alone. No port accepts a transfer while the logic behind it is in
-reset.
+Each reset passes through a two-stage synchronizer of each clock that it
+reaches. In ``reg_clk`` it is asserted at once and released at ``reg_clk``
+edges. In ``clk`` it is asserted as well as released at ``clk`` edges: a
+reset that falls between two ``clk`` edges reaches the engine and the
+register file just after the second edge that follows (the third if the
+synchronizer resolves late), and every flip-flop there takes it at one
+edge. ``s_ready`` and ``d_valid`` fall with ``rst_n`` at once. With
+``test_mode`` = 1 the reset pins reach the flip-flops directly. The table
+below gives what each reset does alone. No port accepts a transfer while
+the logic behind it is in reset.
 
 .. table:: Effect of each reset alone
 
@@ -703,7 +710,7 @@ reset.
 
 
 A candidate abandoned by a register reset drains the lanes for 32 ``clk``
-cycles, so STATUS.IDLE returns to 1 at most 40 ``clk`` cycles after
+cycles, so STATUS.IDLE returns to 1 at most 43 ``clk`` cycles after
 ``reg_rst_n`` falls.
 
 A register reset leaves ENABLE at 0, the template at 0 and THRESHOLD above
@@ -723,10 +730,11 @@ are released is free.
 Each reset must be held low for at least two ``reg_clk`` cycles, 80 ns,
 which is ten ``clk`` cycles. The testbench uses this length.
 
-Assertion is asynchronous in both domains, so any pulse that reaches the
-flip-flops clears them, and the logic needs no minimum length of its own.
-The one exception is CHMASK on revision B, which the register reset clears
-at a ``clk`` edge, so ``clk`` must run while ``reg_rst_n`` is low.
+Assertion is asynchronous in ``reg_clk``, so any pulse that reaches the
+``reg_port`` flip-flops clears them. In ``clk`` both resets are asserted
+at ``clk`` edges, so ``clk`` must run while either reset is low, and a
+reset reaches the engine and the register file only if it spans at least
+two ``clk`` edges, which the minimum gives five times over.
 The minimum is a margin set by the slower clock. A pulse of two ``reg_clk``
 periods spans at least two rising edges of ``reg_clk`` and ten of ``clk``.
 A reset that meets a clock edge at assertion is therefore still held over

@@ -241,22 +241,56 @@ The block has two clocks. ``clk`` runs at 125 MHz (8.0 ns) and drives all
 of the engine. ``reg_clk`` runs at 25 MHz (40 ns), asynchronous to ``clk``,
 and drives only ``reg_port`` and its synchronizers.
 
-Each reset is asserted asynchronously and released through a two-stage
-``reset_sync`` of each clock that it reaches, which gives four synchronized
-resets. In ``test_mode`` the ``reset_sync`` passes the raw pin, so the reset
-pins reach the flip-flops directly during test. The synchronized resets are
-listed below.
+Each reset pin passes through a two-stage ``reset_sync`` of each clock
+that it reaches, which gives four synchronized resets. In ``clk`` the
+synchronizer's two stages are plain flip-flops (``ASYNC_ASSERT`` = 0), so
+``core_rst_n`` and ``cfg_rst_n`` fall as well as rise just after a ``clk``
+edge. The engine, the register file and ``reg_bridge`` take each other's
+state, and ``cfg_rst_n`` and ``core_rst_n`` themselves, as data; a reset
+that changed inside a ``clk`` cycle could be taken by one of those
+flip-flops and missed by another at the same edge. In ``reg_clk``, which
+may run slowly, the reset clears both stages at once (``ASYNC_ASSERT`` =
+1) and is released on ``reg_clk`` edges; ``reg_port`` is the only unit
+there, and its holding registers, which carry no reset, reload the fields
+that the master keeps stable. In ``test_mode`` the ``reset_sync`` passes
+the raw pin, so the reset pins reach the flip-flops directly during test.
+The synchronized resets are listed below.
 
 .. table:: Synchronized resets
 
-   ==================  ==========  ==========  ====================================================
-   Reset               From        Clock       Resets
-   ==================  ==========  ==========  ====================================================
-   ``core_rst_n``      rst_n       clk         Engine, counters, reg_bridge control
-   ``cfg_rst_n``       reg_rst_n   clk         Configuration, reg_bridge control, abandons a candidate
-   ``reg_rst_sync_n``  reg_rst_n   reg_clk     reg_port control
-   ``core_rst_reg_n``  rst_n       reg_clk     reg_port control
-   ==================  ==========  ==========  ====================================================
+   ==================  ==========  ==========  =========  ====================================================
+   Reset               From        Clock       Asserted   Resets
+   ==================  ==========  ==========  =========  ====================================================
+   ``core_rst_n``      rst_n       clk         clk edge   Engine, counters, reg_bridge control
+   ``cfg_rst_n``       reg_rst_n   clk         clk edge   Configuration, reg_bridge control, abandons a candidate
+   ``reg_rst_sync_n``  reg_rst_n   reg_clk     at once    reg_port control
+   ``core_rst_reg_n``  rst_n       reg_clk     at once    reg_port control
+   ==================  ==========  ==========  =========  ====================================================
+
+A reset pin that falls between ``clk`` edges E0 and E1 is taken by the
+first stage at E1, or at E2 if that stage resolves late, and the
+synchronized reset falls just after the next edge. Flip-flops with a clear
+pin are cleared there, and flip-flops that take the reset through D, such
+as ``CHMASK``, the sequencer's abandon and CORE_RESET, take it at the edge
+after. Both paths start at the synchronizer's last stage and are timed
+against one ``clk`` period like any other path (``make reset-race``).
+``rst_n`` also masks ``s_ready`` and ``d_valid`` at the ports, so that
+neither port offers a transfer from the moment ``rst_n`` falls; the pin
+reaches no D input. A sample beat that the loader takes, or a record that
+the peak detector pops, before the core reset reaches them is lost with
+the open window and the record FIFO, which that reset clears. With UPDATE
+pending, the copy waits for ``core_rst_n`` to rise, so it is made at the
+first ``clk`` edge after the core leaves reset.
+
+``make reset-domains`` lists every flip-flop, clock gate and macro of the
+synthesized netlist whose data inputs an asynchronously asserted reset
+reaches, directly or through a flip-flop that it clears, with
+``test_mode`` and ``scan_en`` at 0. It fails on any that is neither the
+first stage of a synchronizer nor named with its reason in
+tests/reset_domains.allow, which holds only ``reg_port``'s holding
+registers. ``make reset-domains-fault`` builds the RTL with the register
+reset asserted asynchronously in ``clk`` again and must see the check
+fail.
 
 The minimum length of each reset, what each does alone and together, and the
 outcome of a register request that meets a reset are given in the interface
@@ -278,8 +312,10 @@ least 16 ns, so the bound leaves half of that time.
    ``ack_level``           clk to reg_clk      ``sync_2ff``
    Address and write data  reg_clk to clk      Holding register, stable while req is high
    Read data               clk to reg_clk      Holding register, stable while ack is high
-   ``rst_n``               pin to reg_clk      ``reset_sync``
-   ``reg_rst_n``           pin to clk          ``reset_sync``
+   ``rst_n``               pin to clk          ``reset_sync``, asserted and released at clk edges
+   ``rst_n``               pin to reg_clk      ``reset_sync``, asserted at once
+   ``reg_rst_n``           pin to clk          ``reset_sync``, asserted and released at clk edges
+   ``reg_rst_n``           pin to reg_clk      ``reset_sync``, asserted at once
    ======================  ==================  ===========================================
 
 
@@ -1270,24 +1306,22 @@ The register reset clears ``CHMASK`` through its D input, at the first
 ``clk`` edge at which ``cfg_rst_n`` is low. The sequencer takes the abort
 of a running candidate (``scan_abort``) from the same ``cfg_rst_n`` at the
 same edge, and ``cand_masked`` takes the cleared bit one edge later, so
-the abort leads the cleared mask by one clock in the RTL. In revision 1
-the clear went through the clear pins of the mask registers, and the
-order rested on the delays of the mask nets of the metal fix (section
-18.2).
+the abort leads the cleared mask by one clock. ``cfg_rst_n`` falls just
+after a ``clk`` edge (section 6), so both paths start at the last stage of
+``u_cfg_rst_sync`` and are single-cycle paths that the timing analysis
+checks for setup and hold. A masked candidate that the register reset
+meets therefore gives no record. In revision 1 the clear went through the
+clear pins of the mask registers, and the order rested on the delays of
+the mask nets of the metal fix (section 18.2).
 
-A record of a masked channel could escape only if ``scan_abort`` missed
-both the edge that takes a ``CHMASK`` bit's clear and the next one. With
-d the delay from the synchronizer's RESET_B to each D pin and c the clock
-arrival at each register, this needs the window
-
-    W = (d_abort - c_abort) - (d_chmask - c_chmask) + t_setup(scan_abort) + t_hold(chmask) - T
-
-to be positive, where T is the 8 ns period. ``make reset-race`` times W on
-the routed layout at the slow and fast corners, with the bound that takes
-the abort path and the clock of ``CHMASK`` late and the other two early.
-The register reset must span at least one ``clk`` edge to clear the mask,
-which the minimum length of the Leine-ACQ interface document, section
-10.3, gives ten times over.
+``make reset-race`` times, on the routed layout at the slow and fast
+corners, the worst setup and hold path from the last stage of each
+``clk`` synchronizer (``cfg_rst_n`` and ``core_rst_n``) through the clear
+arcs of the flip-flops that it clears, and the paths from ``cfg_rst_n``
+to D of ``scan_abort`` and of each ``CHMASK`` bit. It fails if any slack
+is zero or less. The register reset must span at least two ``clk`` edges
+to reach the register file, which the minimum length of the Leine-ACQ
+interface document, section 10.3, gives five times over.
 
 19.3 Clock gates
 ----------------
