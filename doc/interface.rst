@@ -10,7 +10,7 @@ port on its own clock. This document specifies what is seen at the ports and
 in the registers, to the level needed to verify the block from it. Timing
 budgets, floorplan and clocking are in the specification.
 
-The block is built with the parameter ``LANES`` (4 to 8, default 8), the
+The block is built with the parameter ``LANES`` (4 to 8, default 6), the
 number of dechirp-and-correlate lanes. ``LANES`` changes the throughput, the
 ID register and the LANE_EN bits that count, never a result.
 
@@ -79,6 +79,9 @@ for a register transfer to complete. ``clk`` must run while either reset is
 asserted, because the engine and the register file take both resets at
 ``clk`` edges, and both clocks must run while a reset is released, because
 each reset leaves through synchronizers of both clocks (section 10).
+Either clock may stop and restart at any time outside a reset, and the
+block goes on where it stopped. ``reg_clk`` may run at any frequency up
+to 25 MHz, in any phase and drift against ``clk``.
 
 
 3. Sample stream
@@ -127,7 +130,7 @@ buffer returns to FREE.
    State          Beat                                      Action
    =============  ========================================  ============================================================
    IDLE, DROP     start = 0                                 Beat dropped, not counted
-   any            start = 1                                 An open window is discarded first. A window opens for the beat's channel and the beat is written as beat 0
+   any            start = 1                                 An open window is discarded, and counted in DISCARDS, when the start beat is written. A window opens for the beat's channel and the beat is written as beat 0
    LOAD           start = 0, channel differs from c         Window discarded, beat dropped, loader to DROP
    LOAD           start = 0, i < 255, end = 1               Window discarded, beat dropped, loader to DROP
    LOAD           start = 0, i < 255, end = 0               Beat written as beat i
@@ -162,10 +165,10 @@ each completed window, wrapping at 2^18. Discarded windows take no number.
 
 A start beat whose buffer is FULL waits in the holding register, and
 ``s_ready`` stays 0 until that buffer is released. The buffer is released
-when the candidate's last sample read has been issued, which is at the end of
-pass 39, or when the candidate is abandoned (section 10). The waiting beat is
-then written as beat 0 and ``s_ready`` rises. The number of cycles between
-the release and the rise is not specified.
+when the last offset block of pass 39 (k = 39, t = 15) starts, that block's
+sample having been read, ceil(256 / E) cycles before the pass ends, or when
+the candidate is abandoned (section 10). The waiting beat is then written as
+beat 0, and ``s_ready`` rises one ``clk`` cycle after the release.
 
 The queue holds (channel, sequence number) pairs in order of completion, and
 candidates start in that order. Each queued candidate holds a FULL buffer, so
@@ -174,7 +177,8 @@ four while a fifth candidate runs its grid scan, because that candidate has
 already released its buffer. STATUS.QUEUED gives the number of queued
 candidates, not counting the one running.
 
-A queued candidate starts when all of the following hold: CTRL.ENABLE is 1,
+A queued candidate leaves the queue at the first ``clk`` edge at which all
+of the following hold: CTRL.ENABLE is 1,
 CTRL.UPDATE is not pending, no candidate is running, and the register domain
 is out of reset.
 
@@ -244,7 +248,8 @@ before its ``r_ack``.
 The latency from the rise of ``r_req`` to ``r_ack`` is about 7 ``reg_clk``
 cycles and depends on the phase of the two clocks. A testbench must not
 depend on it. ``r_ack`` follows within 64 ``reg_clk`` cycles of the later of
-the rise of ``r_req`` and the release of the last reset.
+the rise of ``r_req`` and the release of the last reset, counting only
+``reg_clk`` cycles in which ``clk`` runs.
 
 5.2 Handshake inside
 --------------------
@@ -307,13 +312,15 @@ The reset column gives the value after the reset named in the last column.
    0x07          RATE_STEP   RW      0                    register  [23:0] rate step, 2^-24 turn a sample squared
    0x08          THRESHOLD   RW      0x7FFF_FFFF          register  [30:0] record threshold on the metric
    0x09          CHMASK      RW      0                    register  [3:0] record mask, bit c for channel c. Revision 1 and B
-   0x10          CANDIDATES  RO      0                    core      [15:0] candidates completed, wraps
+   0x10          CANDIDATES  RO      0                    core      [15:0] candidates ended after their grid scan (section 7.6), wraps
    0x11          RECORDS     RO      0                    core      [15:0] records taken on the detection link, wraps
    0x12          DISCARDS    RO      0                    core      [15:0] windows discarded by the loader, wraps
-   0x13          CLIPPED     RO      0                    core      [15:0] completed candidates with the clip flag set, wraps
+   0x13          CLIPPED     RO      0                    core      [15:0] candidates ended after their grid scan (section 7.6) with the clip flag set, wraps
    0x14          ABANDONED   RO      0                    core      [15:0] candidates abandoned by a register reset, wraps
    0x40 to 0x67  TEMPLATE    RW      0                    register  [7:0] reference I, [15:8] reference Q, signed
    ============  ==========  ======  ===================  ========  =========================================================
+
+Each counter counts its event at most three ``clk`` cycles after it.
 
 REVISION names the register map. It was 0 in releases 1.0 to 1.2 and is
 raised by one with each metal-only fix, which changes no other field, so
@@ -383,7 +390,8 @@ which no candidate is running (STATUS.IDLE = 1), the shadow settings are
 copied to the active ones and UPDATE clears. A queued candidate does not
 start while UPDATE is pending. A candidate therefore runs on one consistent
 set of settings from its start to its end. When the engine is idle the copy
-is made within a few ``clk`` cycles of the write. Software confirms it by
+is made in the ``clk`` cycle after the write is carried out, so a CTRL read
+issued after the write's ``r_ack`` returns UPDATE 0. Software confirms it by
 reading CTRL until UPDATE reads 0.
 
 Active lanes are the active LANE_EN bits of built lanes. They set only how
@@ -630,29 +638,30 @@ a cycle. The number of cycles for one candidate is
    cycles(E) = 40 x 16 x ceil(256 / E) + 512 + overhead
 
 where the overhead covers the start of the candidate, the pipeline drain
-before the grid scan and the record push, and is about 60 cycles (an
-estimate until the workload run measures it). The table below gives the
-figures for each number of active lanes.
+before the grid scan and the record push, and is 47 cycles, measured by the
+workload run at E = 6 and E = 8 (28,079 and 21,039 cycles). Back-to-back
+candidates are therefore 40 x 16 x ceil(256 / E) + 559 cycles apart. The
+table below gives the figures for each number of active lanes.
 
-.. table:: Cycles per candidate, estimated with an overhead of 60 cycles
+.. table:: Cycles per candidate, with the measured overhead of 47 cycles
 
    ====  ===============  ===========  ==================  ====================
    E     ceil(256 / E)    40 passes    Cycles per          Cycles x E
                                        candidate
    ====  ===============  ===========  ==================  ====================
-   1     256              163,840      164,412             164,412
-   2     128              81,920       82,492              164,984
-   3     86               55,040       55,612              166,836
-   4     64               40,960       41,532              166,128
-   5     52               33,280       33,852              169,260
-   6     43               27,520       28,092              168,552
-   7     37               23,680       24,252              169,764
-   8     32               20,480       21,052              168,416
+   1     256              163,840      164,399             164,399
+   2     128              81,920       82,479              164,958
+   3     86               55,040       55,599              166,797
+   4     64               40,960       41,519              166,076
+   5     52               33,280       33,839              169,195
+   6     43               27,520       28,079              168,474
+   7     37               23,680       24,239              169,673
+   8     32               20,480       21,039              168,312
    ====  ===============  ===========  ==================  ====================
 
-The target is at most 23,000 cycles a candidate with eight lanes, or at most
-184,000 cycles times lanes for any lane count. The estimate leaves at least
-7.7% of margin at every E. The workload run of the testbench measures the
+The target is at most 23,000 cycles a candidate with eight lanes, and for
+any lane count cycles times lanes at most 184,000. The figures leave at
+least 7.7% of margin at every E. The workload run of the testbench measures the
 steady spacing of records from back-to-back candidates with all built lanes on and
 ``d_ready`` held at 1, and prints it with the lane count.
 
@@ -679,9 +688,10 @@ the logic behind it is in reset.
    +--------------------------+----------------------------------------+----------------------------------------+
    | Item                     | rst_n alone                            | reg_rst_n alone                        |
    +==========================+========================================+========================================+
-   | Sample stream            | s_ready = 0. The open window, the      | Not affected. Loading and queueing go  |
-   |                          | buffers, the queue and the sequence    | on                                     |
-   |                          | number are cleared, without count      |                                        |
+   | Sample stream            | s_ready = 0. The holding register, the | Not affected. Loading and queueing go  |
+   |                          | open window, the buffers, the queue    | on                                     |
+   |                          | and the sequence number are cleared,   |                                        |
+   |                          | without count                          |                                        |
    +--------------------------+----------------------------------------+----------------------------------------+
    | Running candidate        | Lost, with no record and no count      | Abandoned with no record. ABANDONED    |
    |                          |                                        | counts it and its buffer is released   |
@@ -811,7 +821,8 @@ address or resource, or states that the order is free.
    |                                    | window. A start beat waiting for a FULL buffer holds back every    |
    |                                    | beat behind it.                                                    |
    +------------------------------------+--------------------------------------------------------------------+
-   | Buffer release and a waiting start | The beat is written after the release. The delay is not specified. |
+   | Buffer release and a waiting start | The beat is written after the release. s_ready rises one clk cycle |
+   |                                    | after the release.                                                 |
    | beat                               |                                                                    |
    +------------------------------------+--------------------------------------------------------------------+
    | Window completion and a candidate  | Both take place. The queue keeps the order of completion.          |
@@ -819,7 +830,7 @@ address or resource, or states that the order is free.
    +------------------------------------+--------------------------------------------------------------------+
    | FIFO full at the end of a grid     | The candidate waits, still running (IDLE = 0), until a record is   |
    | scan                               | taken. No record is lost and the next candidate does not start.    |
-   |                                    | Its buffer was released at the end of pass 39, so loading goes on. |
+   |                                    | Its buffer was released in pass 39, so loading goes on.            |
    |                                    | A candidate of a masked channel does not wait (section 7.6).       |
    +------------------------------------+--------------------------------------------------------------------+
    | CHMASK write and a candidate's end | The end takes the CHMASK bit of the clk cycle before it, so an end |

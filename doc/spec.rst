@@ -212,8 +212,7 @@ would give about -0.25 ns on all 256 DOUT endpoints.
 ===============
 
 The budget for one candidate with eight lanes is given below. The overhead
-rests on estimates of the pipeline depths and is measured by the workload
-run.
+is measured by the workload run.
 
 .. table:: Cycle budget at eight lanes
 
@@ -222,14 +221,14 @@ run.
    ==================================================  ===============
    40 passes x 16 offsets x 32 cycles                  20,480
    Grid scan, 8 banks in parallel, 512 addresses       512
-   Start, fixed 32-cycle drain, record push            about 60
-   Total                                               about 21,052
+   Start, fixed 32-cycle drain, record push            47
+   Total                                               21,039
    Target                                              23,000
    ==================================================  ===============
 
 The fixed drain of 32 cycles covers a lane latency of up to 20 cycles, the
 crossbar register and the 4-cycle read-modify-write. The target scales
-with the lane count as at most 184,000 cycles times lanes. The cycles for
+with the lane count: cycles times lanes at most 184,000. The cycles for
 every number of enabled lanes are given in section 9 of the interface
 document.
 
@@ -731,7 +730,7 @@ placed database, and the floorplan and scan check above.
 =========================
 
 The derivative builds the eight lanes that the statement of work plans.
-A candidate then takes about 21,040 cycles, which is 128 candidates in a
+A candidate then takes about 21,040 cycles, which is 158 candidates in a
 26.67 ms slot at 125 MHz, where six lanes reach about 119. The module is
 ``leine_acq`` with ``LEINE_ACQ_LANES`` defined to 8 in its design
 description, designs/leine_acq8.json. Its ports, clocks, modes, macros,
