@@ -67,7 +67,7 @@ reg               add_first;
 reg signed [15:0] add_i;
 reg signed [15:0] add_q;
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge clk) begin
     if (!rst_n) begin
         hold_valid <= 1'b0;
         add_valid  <= 1'b0;
@@ -178,7 +178,7 @@ assign write_data = {sum_q, sum_i};
 // Candidate clip flag
 // ----------------------------------------------------------------------
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge clk) begin
     if (!rst_n) begin
         clip_seen <= 1'b0;
     end else if (cand_start) begin

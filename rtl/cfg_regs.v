@@ -142,9 +142,8 @@ module cfg_regs #(
   // enable is acc_start registered once. u_cfg_gate_update clocks the
   // active settings, which change only on the UPDATE copy, and that needs
   // update_pending in the same cycle, so the enable takes the next value
-  // of update_pending. Both enables are open in the register reset, so
-  // that a simulation which starts inside the reset still clocks the
-  // reset values in. CHMASK, which the register reset clears through D,
+  // of update_pending. Both enables are open in the register reset,
+  // because the registers behind them take the reset through D. CHMASK,
   // the sticky bits, the counters and the engine's template read stay on
   // clk.
   wire write_clk;
@@ -152,7 +151,7 @@ module cfg_regs #(
   reg  write_clk_en;
   reg  update_clk_en;
 
-  always @(posedge clk or negedge cfg_rst_n) begin
+  always @(posedge clk) begin
     if (!cfg_rst_n) begin
       write_clk_en  <= 1'b1;
       update_clk_en <= 1'b1;
@@ -176,7 +175,7 @@ module cfg_regs #(
     .gclk    (update_clk)
   );
 
-  always @(posedge clk or negedge cfg_rst_n) begin
+  always @(posedge clk) begin
     if (!cfg_rst_n) begin
       enable         <= 1'b0;
       update_pending <= 1'b0;
@@ -192,7 +191,7 @@ module cfg_regs #(
     end
   end
 
-  always @(posedge write_clk or negedge cfg_rst_n) begin
+  always @(posedge write_clk) begin
     if (!cfg_rst_n) begin
       lane_en_shadow   <= BUILT_MASK;
       tstep_shadow     <= TSTEP_RESET;
@@ -213,7 +212,7 @@ module cfg_regs #(
   end
 
   // Active settings
-  always @(posedge update_clk or negedge cfg_rst_n) begin
+  always @(posedge update_clk) begin
     if (!cfg_rst_n) begin
       lane_en_reg <= BUILT_MASK;
       tstep       <= TSTEP_RESET;
@@ -236,11 +235,11 @@ module cfg_regs #(
   // ----------------------------------------------------------------------
   // Channel record mask
   // ----------------------------------------------------------------------
-  // The register reset clears CHMASK through D, at the first clock edge
-  // that sees cfg_rst_n low. The sequencer takes the abort of a running
-  // candidate at that same edge, and the peak detector samples the
-  // cleared mask one edge later, so the abort leads by one clock
-  // (specification, section 19.2).
+  // The register reset clears CHMASK at the first clock edge that sees
+  // cfg_rst_n low. The sequencer takes the abort of a running candidate at
+  // that same edge, and the peak detector samples the cleared mask one
+  // edge later, so the abort leads by one clock (specification, section
+  // 19.2).
   always @(posedge clk) begin
     if (!cfg_rst_n) begin
       chmask <= 4'd0;
@@ -264,7 +263,7 @@ module cfg_regs #(
   assign sticky_clear = (write_status ? acc_wdata[5:1] : 5'd0) & sticky_read;
   assign read_status  = read_access && (acc_addr == ADDR_STATUS);
 
-  always @(posedge clk or negedge cfg_rst_n) begin
+  always @(posedge clk) begin
     if (!cfg_rst_n) begin
       sticky      <= 5'b00001;
       sticky_read <= 5'b00000;
@@ -283,7 +282,7 @@ module cfg_regs #(
   reg [15:0] clipped_count;
   reg [15:0] abandoned_count;
 
-  always @(posedge clk or negedge core_rst_n) begin
+  always @(posedge clk) begin
     if (!core_rst_n) begin
       candidates_count <= 16'd0;
       records_count    <= 16'd0;
@@ -317,7 +316,7 @@ module cfg_regs #(
   reg  [15:0]                  template_access;
   integer                      i;
 
-  always @(posedge write_clk or negedge cfg_rst_n) begin
+  always @(posedge write_clk) begin
     if (!cfg_rst_n) begin
       template_bits <= {16*TEMPLATE_WORDS{1'b0}};
     end else begin

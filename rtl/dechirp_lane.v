@@ -56,7 +56,7 @@ reg [12:0] rotated_tag;
 reg [12:0] product_tag;
 reg [12:0] mixed_tag;
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge clk) begin
     if (!rst_n) begin
         entry_valid   <= 1'b0;
         term_valid    <= 1'b0;

@@ -83,7 +83,7 @@ reg  xbar_clk_en;
 reg  xbar_clk_en_1;
 reg  xbar_clk_en_2;
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge clk) begin
     if (!rst_n) begin
         xbar_clk_en   <= 1'b1;
         xbar_clk_en_1 <= 1'b1;
@@ -108,7 +108,7 @@ clock_gate u_xbar_gate (
 // Bank registers
 // ----------------------------------------------------------------------
 
-always @(posedge xbar_clk or negedge rst_n) begin
+always @(posedge xbar_clk) begin
     if (!rst_n) begin
         bank_valid <= 8'd0;
     end else begin

@@ -52,12 +52,14 @@ module leine_acq #(
   wire port_rst_n;
   wire bridge_rst_n;
 
-  // In clk both resets are asserted as well as released on clk edges. The
-  // engine, the register file and the bridge take each other's state and
-  // cfg_rst_n as data, so every flip-flop must see a reset change at the
-  // same edge. In reg_clk, which may run slowly, assertion stays
-  // asynchronous. The reg_clk side holds only reg_port, whose holding
-  // registers reload the fields that the master keeps stable.
+  // In clk both resets are asserted as well as released on clk edges, and
+  // every register takes them through D. The engine, the register file
+  // and the bridge take each other's state and cfg_rst_n as data, so every
+  // flip-flop must see a reset change at the same edge, which a clear pin
+  // behind a buffer tree would not give. In reg_clk, which may run slowly,
+  // assertion stays asynchronous. The reg_clk side holds only reg_port,
+  // whose holding registers reload the fields that the master keeps
+  // stable.
 
   reset_sync #(
     .ASYNC_ASSERT (0)

@@ -185,7 +185,7 @@ module loader (
 
   assign blocked_next    = start_next && (next_buffer == BUF_FULL);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       s_ready    <= 1'b0;
       hold_valid <= 1'b0;
@@ -210,7 +210,7 @@ module loader (
   // count waits one cycle, which is always free because the loader then stays out of LOAD.
   assign discard_total = discard_events + {1'b0, discard_pending};
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       frame_state      <= FRAME_IDLE;
       frame_channel    <= 2'd0;

@@ -88,7 +88,7 @@ wire        pop;
 assign drained = ~(read_wait | read_done | word_valid | square_valid
                    | metric_valid | pair_valid | lead_valid);
 
-always @(posedge peak_clk or negedge rst_n) begin
+always @(posedge peak_clk) begin
     if (!rst_n) begin
         state     <= STATE_IDLE;
         scan_ren  <= 1'b0;
@@ -138,7 +138,7 @@ always @(posedge clk) begin
     mask_channel <= (state == STATE_IDLE && scan_start) ? scan_channel : cand_channel;
 end
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge clk) begin
     if (!rst_n) begin
         cand_masked <= 1'b0;
     end else begin
@@ -148,7 +148,7 @@ end
 
 // Read in flight: address at the macro, then DOUT at the bank's capture
 // flip-flops, then the word register here.
-always @(posedge peak_clk or negedge rst_n) begin
+always @(posedge peak_clk) begin
     if (!rst_n) begin
         read_wait    <= 1'b0;
         read_done    <= 1'b0;
@@ -398,7 +398,7 @@ assign push   = (state == STATE_FINISH) && drained && record_wanted
                 && (records_waiting != 3'd4) && !abort;
 assign finish = (state == STATE_FINISH) && drained && (push || !record_wanted) && !abort;
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge clk) begin
     if (!rst_n) begin
         scan_done         <= 1'b0;
         candidate_clipped <= 1'b0;
@@ -424,7 +424,7 @@ assign pop         = d_valid & d_ready;
 assign queue_count = records_waiting + {2'd0, push} - {2'd0, pop};
 assign push_slot   = records_waiting - {2'd0, pop};
 
-always @(posedge queue_clk or negedge rst_n) begin
+always @(posedge queue_clk) begin
     if (!rst_n) begin
         d_valid         <= 1'b0;
         d_data          <= 64'd0;
@@ -441,7 +441,7 @@ always @(posedge queue_clk or negedge rst_n) begin
     end
 end
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge clk) begin
     if (!rst_n) begin
         record_taken <= 1'b0;
     end else begin
@@ -477,7 +477,7 @@ assign scan_busy_next  = scan_start_next | scan_start | (state != STATE_IDLE)
 assign queue_busy_next = (queue_count != 3'd0) | (state == STATE_FINISH)
                          | ((state == STATE_SCAN) && (scan_addr == 9'd511));
 
-always @(posedge clk or negedge rst_n) begin
+always @(posedge clk) begin
     if (!rst_n) begin
         scan_clk_en  <= 1'b1;
         queue_clk_en <= 1'b1;

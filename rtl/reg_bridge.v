@@ -24,7 +24,8 @@ module reg_bridge (
 
   // Request synchronizer
   sync_2ff #(
-    .WIDTH (1)
+    .WIDTH       (1),
+    .ASYNC_RESET (0)
   ) u_req_sync (
     .clk   (clk),
     .rst_n (ctl_rst_n),
@@ -55,7 +56,7 @@ module reg_bridge (
   end
 
   // Access and acknowledge
-  always @(posedge clk or negedge ctl_rst_n) begin
+  always @(posedge clk) begin
     if (!ctl_rst_n) begin
       acc_valid <= 1'b0;
       ack_level <= 1'b0;

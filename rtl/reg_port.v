@@ -28,7 +28,8 @@ module reg_port (
 
   // Acknowledge synchronizer
   sync_2ff #(
-    .WIDTH (1)
+    .WIDTH       (1),
+    .ASYNC_RESET (1)
   ) u_ack_sync (
     .clk   (reg_clk),
     .rst_n (ctl_rst_n),

@@ -131,7 +131,7 @@ module sequencer #(
     endcase
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       queue_wr    <= 2'd0;
       queue_rd    <= 2'd0;
@@ -188,7 +188,7 @@ module sequencer #(
     endcase
   end
 
-  always @(posedge seq_clk or negedge rst_n) begin
+  always @(posedge seq_clk) begin
     if (!rst_n) begin
       lane_rank    <= {3*LANES{1'b0}};
       lane_on      <= {LANES{1'b0}};
@@ -222,7 +222,7 @@ module sequencer #(
   assign block_load = ((state == ST_PREP) && (slot == PREP_LAST)) || (block_end && next_valid);
   assign template_k = next_k;
 
-  always @(posedge seq_clk or negedge rst_n) begin
+  always @(posedge seq_clk) begin
     if (!rst_n) begin
       next_k     <= 6'd0;
       next_t     <= 4'd0;
@@ -252,7 +252,7 @@ module sequencer #(
   end
 
   // Fetch pulse, one for each new block position
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       fetch <= 1'b0;
     end else begin
@@ -261,7 +261,7 @@ module sequencer #(
   end
 
   // Sample read, one per block
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       buf_ren      <= 4'd0;
       read_pending <= 1'b0;
@@ -363,7 +363,7 @@ module sequencer #(
     end
   end
 
-  always @(posedge seq_clk or negedge rst_n) begin
+  always @(posedge seq_clk) begin
     if (!rst_n) begin
       lane_pos   <= {9*LANES{1'b0}};
       lane_valid <= {LANES{1'b0}};
@@ -402,7 +402,7 @@ module sequencer #(
   assign abandon = !cfg_rst_n && ((state == ST_PREP) || (state == ST_RUN) || (state == ST_DRAIN)
                                   || ((state == ST_SCAN) && !scan_done));
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       state               <= ST_IDLE;
       slot                <= 8'd0;
@@ -496,7 +496,7 @@ module sequencer #(
   assign scan_start_next = (state == ST_DRAIN) && (slot == DRAIN_LAST);
 
   // Lane clocks run from candidate start until the lanes have drained
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       lane_clk_en <= {LANES{1'b1}};
     end else if ((state == ST_IDLE) || (state == ST_SCAN) || (state == ST_STOP)) begin
@@ -513,7 +513,7 @@ module sequencer #(
                          || (state == ST_ABORT) || (queue_count != 3'd0) || window_done
                          || fetch || (buf_ren != 4'd0) || read_pending;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       seq_clk_en <= 1'b1;
     end else begin
