@@ -68,6 +68,9 @@ set_design_rules -same_polarity
 # Each revision bit keeps a tie cell of its own, which no constant passes,
 # so that a metal fix can flip one bit without touching the read mux.
 set_keep_hierarchy -in_place revision_bit
+# The reset synchronizers keep their boundary too, so that no gate merges
+# a reset pin's test bypass with the logic that takes the reset through D.
+set_keep_hierarchy -in_place reset_sync
 set_tie_cells -per_port
 
 # The lane count comes from the same define as in simulation and sign-off.
