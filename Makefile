@@ -260,6 +260,7 @@ reset-race: $(FINAL_SPEFS) $(FLOW_OUT)/leine_acq.v
 
 RESET_DOMAINS     = python3 scripts/reset_domains.py --liberty $(VIEW_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                       --reset rst_n --reset reg_rst_n --constant test_mode=0 --constant scan_en=0 \
+                      --edge-reset u_core_rst_sync.stage2_q --edge-reset u_cfg_rst_sync.stage2_q \
                       --allow tests/reset_domains.allow
 RESET_FAULT_DIR   := $(BUILD)/reset_fault
 RESET_FAULT_PATCH := tests/faults/reset_assert_async.patch

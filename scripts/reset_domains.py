@@ -3,26 +3,7 @@
 # reset_domains.py
 # Asynchronous reset assertion against the D cones of a gate netlist
 # ----------------------------------------------------------------------
-"""Lists every storage element whose data inputs an asynchronously asserted
-reset can change inside a clock cycle.
-
-A reset port is asserted asynchronously. A flip-flop whose clear or preset
-pin that port reaches, directly or through flip-flops that it clears the
-same way, changes at once when the reset falls; such a flip-flop belongs to
-the reset. A storage element (flip-flop, clock gate latch or memory macro)
-that does not belong to the reset, and whose data, enable or address cone
-holds the reset port or the output of a flip-flop that belongs to it, can
-take a reset edge at one bit and miss it at another. It is a finding,
-unless it is the first stage of a synchronizer (an instance whose name
-ends in SYNC_STAGE) or is listed with a reason in the allowance file.
-
-Constants given with --constant (the functional mode's test_mode and
-scan_en) and the netlist's tie cells are propagated, and a gate input that
-cannot change its output under them is not followed.
-
-Exit status 0 when there is no finding, 1 with findings, 2 when the
-netlist or a library cannot be read completely.
-"""
+"""Storage elements whose data inputs an asynchronously asserted reset reaches."""
 
 import argparse
 import fnmatch
@@ -31,6 +12,7 @@ import sys
 from collections import defaultdict, deque
 from itertools import product
 
+# First stages of the synchronizers, by instance name
 SYNC_STAGE = "sync.stage1_q"
 
 
@@ -49,6 +31,8 @@ class Cell:
         self.outputs = {}          # pin -> function text or None
         self.clock_pins = set()
         self.async_pins = set()
+        self.async_active = {}     # pin -> level that clears or sets
+        self.next_state = None
         self.storage = False
 
     def function_pins(self, text):
@@ -95,7 +79,13 @@ def parse_liberty(paths):
                     for key in ("clear", "preset"):
                         match = re.match(key + r'\s*:\s*"([^"]+)"\s*;', line)
                         if match:
-                            cell.async_pins.update(cell.function_pins(match.group(1)))
+                            text = match.group(1).strip()
+                            for name in cell.function_pins(text):
+                                cell.async_pins.add(name)
+                                cell.async_active[name] = 0 if text.startswith("!") else 1
+                    match = re.match(r'next_state\s*:\s*"([^"]+)"\s*;', line)
+                    if match:
+                        cell.next_state = match.group(1).strip()
                     match = re.match(r'(clocked_on|enable)\s*:\s*"([^"]+)"\s*;', line)
                     if match:
                         cell.clock_pins.update(cell.function_pins(match.group(2)))
@@ -280,12 +270,16 @@ def parse_netlist(path):
 # Analysis
 # ----------------------------------------------------------------------
 
+# Exit status: 0 with no finding, 1 with findings, 2 when the netlist, a
+# library or the allowance file cannot be read completely.
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--reset", action="append", required=True, help="reset port, asserted asynchronously")
     parser.add_argument("--constant", action="append", default=[], help="PORT=0 or PORT=1")
+    parser.add_argument("--edge-reset", action="append", default=[],
+                        help="net of a reset that asserts at a clock edge, active low")
     parser.add_argument("--allow", help="file of 'PATTERN reason' lines")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -337,6 +331,7 @@ def main():
     const_of = {}
     for net, value in constants.items():
         const_of[find(net)] = value
+    base_nets = set(const_of)
 
     drivers = {}
     fanout = defaultdict(list)
@@ -415,43 +410,52 @@ def main():
         print("reset_domains: ERROR the combinational gates form a loop")
         return 2
 
-    live = {}
-    for name in order:
-        cell_name, pins = by_name[name]
-        for out_pin, (names, function) in functions[cell_name].items():
-            fixed = {}
-            free = []
-            for pin in names:
-                net = pins.get(pin)
-                value = const_of.get(find(net)) if net else None
-                if value is None and net is None:
-                    print("reset_domains: ERROR %s/%s is not connected" % (name, pin))
-                    return 2
-                if value is None:
-                    free.append(pin)
-                else:
-                    fixed[pin] = value
-            seen = set()
-            live_pins = set()
-            for values in product((0, 1), repeat=len(free)):
-                env = dict(fixed)
-                env.update(zip(free, values))
-                seen.add(function(env))
-                for index, pin in enumerate(free):
-                    if values[index] == 0:
-                        flipped = dict(env)
-                        flipped[pin] = 1
-                        if function(flipped) != function(env):
-                            live_pins.add(pin)
-            out_net = pins.get(out_pin)
-            if out_net is None:
-                continue
-            if len(seen) == 1:
-                const_of[find(out_net)] = seen.pop()
-            live[(name, out_pin)] = live_pins
+    # Constants and the inputs that can still change each gate's output
+    def propagate(seed):
+        known = dict(seed)
+        live = {}
+        for name in order:
+            cell_name, pins = by_name[name]
+            for out_pin, (names, function) in functions[cell_name].items():
+                fixed = {}
+                free = []
+                for pin in names:
+                    net = pins.get(pin)
+                    if net is None:
+                        raise Unreadable("%s/%s is not connected" % (name, pin))
+                    value = known.get(find(net))
+                    if value is None:
+                        free.append(pin)
+                    else:
+                        fixed[pin] = value
+                seen = set()
+                live_pins = set()
+                for values in product((0, 1), repeat=len(free)):
+                    env = dict(fixed)
+                    env.update(zip(free, values))
+                    seen.add(function(env))
+                    for index, pin in enumerate(free):
+                        if values[index] == 0:
+                            flipped = dict(env)
+                            flipped[pin] = 1
+                            if function(flipped) != function(env):
+                                live_pins.add(pin)
+                out_net = pins.get(out_pin)
+                if out_net is None:
+                    continue
+                if len(seen) == 1:
+                    known[find(out_net)] = seen.pop()
+                live[(name, out_pin)] = live_pins
+        return known, live
+
+    try:
+        const_of, live = propagate(const_of)
+    except Unreadable as error:
+        print("reset_domains: ERROR %s" % error)
+        return 2
 
     # Forward reach of one set of sources through live gate inputs
-    def reach(sources):
+    def reach(sources, live=live):
         origin = {}
         queue = deque()
         for net, label in sources:
@@ -539,6 +543,88 @@ def main():
             say("  %d synchronizer first stages, %d allowed, %d findings" %
                 (len(synchronizers), len(allowed), len(found)))
             findings += len(found)
+        # A reset that asserts at a clock edge clears its flip-flops through
+        # their clear pins one tree delay later. A storage element with a
+        # reset of its own that this reset leaves alone must not see those
+        # flip-flops change in its data cone, unless the reset also forces
+        # its D. Registers without any reset hold data that is loaded
+        # before it is read, and are counted only.
+        for edge in args.edge_reset:
+            edge_net = find(edge)
+            if edge_net not in drivers:
+                say("reset_domains: ERROR edge reset net %s has no driver" % edge)
+                return 2
+            seed = {net: value for net, value in const_of.items() if net in base_nets}
+            seed[edge_net] = 0
+            try:
+                edge_const, edge_live = propagate(seed)
+            except Unreadable as error:
+                say("reset_domains: ERROR %s" % error)
+                return 2
+            cleared = set()
+            forced = set()
+            plain = 0
+            for name in storage:
+                cell_name, pins = by_name[name]
+                cell = cells[cell_name]
+                for pin in cell.async_pins:
+                    net = pins.get(pin)
+                    if net and edge_const.get(find(net)) == cell.async_active[pin]:
+                        cleared.add(name)
+                if name not in cleared and cell.next_state:
+                    names = cell.function_pins(cell.next_state)
+                    function = compile_function(cell.next_state)
+                    fixed = {}
+                    free = []
+                    for pin in names:
+                        value = edge_const.get(find(pins[pin])) if pins.get(pin) else None
+                        if value is None:
+                            free.append(pin)
+                        else:
+                            fixed[pin] = value
+                    values = {function(dict(fixed, **dict(zip(free, bits))))
+                              for bits in product((0, 1), repeat=len(free))}
+                    if len(values) == 1:
+                        forced.add(name)
+            origin = reach([(pins[pin], name) for name in cleared
+                            for pins in [by_name[name][1]]
+                            for pin in cells[by_name[name][0]].outputs if pins.get(pin)], edge_live)
+            say()
+            say("edge reset %s: %d flip-flops cleared through their clear pins, %d through D" %
+                (edge, len(cleared), len(forced)))
+            allowed = []
+            found = []
+            for name in sorted(storage):
+                if name in cleared or name in forced:
+                    continue
+                cell_name, pins = by_name[name]
+                cell = cells[cell_name]
+                has_reset = any(pins.get(pin) and const_of.get(find(pins[pin])) is None
+                                for pin in cell.async_pins)
+                if cell.next_state and not has_reset:
+                    plain += 1
+                    continue
+                hits = sorted({origin[find(pins[pin])] for pin in cell.inputs
+                               if pin not in cell.clock_pins and pin not in cell.async_pins
+                               and pins.get(pin) and find(pins[pin]) in origin})
+                if not hits:
+                    continue
+                base = name.split("$")[0]
+                rule = next((rule for rule in allowances if fnmatch.fnmatchcase(base, rule[0])), None)
+                if rule:
+                    rule[2] += 1
+                    allowed.append((name, hits, rule[1]))
+                    continue
+                found.append((name, hits))
+            for name, hits, reason in allowed:
+                say("  allowed %s <- %s: %s" % (name, ", ".join(hits[:3]), reason))
+            for name, hits in found:
+                say("  FINDING %s <- %s%s" % (name, ", ".join(hits[:3]),
+                                              " and %d more" % (len(hits) - 3) if len(hits) > 3 else ""))
+            say("  %d registers without a reset counted only, %d allowed, %d findings" %
+                (plain, len(allowed), len(found)))
+            findings += len(found)
+
         unused = [rule[0] for rule in allowances if rule[2] == 0]
         say()
         if unused:
