@@ -310,15 +310,76 @@ proc first_stage {inst} {
   return [regexp {stage1} [$inst getName]]
 }
 
-# A register whose reset pin is tied has no known value after reset, and
-# scan_out would then be unknown in functional mode.
-proc has_reset {inst} {
+proc has_clear {inst} {
   set pin [$inst findITerm RESET_B]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
     return 0
   }
   set driver [[$pin getNet] getFirstOutput]
   return [expr {$driver ne "NULL" && ![is_tie [$driver getInst]]}]
+}
+
+# Nets of the clk resets: the output of each clk reset_sync's test bypass
+# and the buffers and inverters behind it
+proc clk_reset_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^u_(core|cfg)_rst_sync\.} [$inst getName]]
+        || ![string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set queue [list [[$inst findITerm X] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $nets [$net getName]]} {
+        continue
+      }
+      dict set nets [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {[dict size $nets] == 0} {
+    error "no clk reset synchronizer found"
+  }
+  return $nets
+}
+
+# A register with neither a clear pin nor a clk reset at the gate before
+# its D has no known value after reset, and scan_out would then be unknown
+# in functional mode.
+proc has_reset {inst} {
+  if {[has_clear $inst]} {
+    return 1
+  }
+  if {![info exists ::clk_reset_nets]} {
+    set ::clk_reset_nets [clk_reset_nets]
+  }
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[$data getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && [dict exists $::clk_reset_nets [[$iterm getNet] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Snake through bands of fixed height inside each stripe of registers.
@@ -554,7 +615,7 @@ foreach port {scan_en test_mode} {
   dict set roots $net 1
 }
 foreach inst [$block getInsts] {
-  if {[is_scan_register $inst] && [has_reset $inst]} {
+  if {[is_scan_register $inst] && [has_clear $inst]} {
     dict set roots [tree_root [[$inst findITerm RESET_B] getNet]] 1
   }
 }
