@@ -18,6 +18,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_net_routing -layers $trunk_layers [get_nets [lmap net [trunk_nets] {$net getName}]]
+source $trunk_rule_file
 
 # Sign-off's extraction of the routed DEF, with the slow corner at max RC
 # and the fast corner at min RC. Nets that the edits change are timed on
@@ -50,6 +51,84 @@ report_slack "before"
 # Edits
 # ----------------------------------------------------------------------
 
+# repair_design leaves clock nets alone. A clock pin over its slew limit
+# has its driver grown to the next clock cell. Where the driver is
+# already the largest, a copy of the driver, on the same input net, is
+# placed among the pins over the limit and drives them, so their branch
+# keeps one buffer stage and the skew holds (leine_acq8: three leaf
+# buffers at 0.41 to 0.46 ns behind a buf_16 that spans 1.9 mm; a buffer
+# in series there raised the skew from under 0.6 to 0.655 ns).
+proc repair_clock_slew {pass} {
+  global clock_cells flow_out
+  set report $flow_out/eco_clock_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set handle [open $report r]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set over {}
+  foreach line $lines {
+    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+      if {[llength $net] && [string match clknet_* [get_full_name $net]]} {
+        dict lappend over [get_full_name $net] $pin_name
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set largest [lindex $clock_cells end]
+  dict for {net_name pins} $over {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstDriverInst]
+    set master [[$driver getMaster] getName]
+    set index [lsearch -exact $clock_cells $master]
+    if {$index >= 0 && $master ne $largest} {
+      set bigger [lindex $clock_cells [expr {$index + 1}]]
+      puts "eco: pass $pass, clock net $net_name: [llength $pins] pins over, [$driver getName] resized to $bigger"
+      replace_cell [$driver getName] $bigger
+      continue
+    }
+    set x 0
+    set y 0
+    set loads {}
+    foreach pin_name $pins {
+      set split [string last / $pin_name]
+      set iterm [[$block findInst [string range $pin_name 0 [expr {$split - 1}]]] \
+        findITerm [string range $pin_name [expr {$split + 1}] end]]
+      lassign [$iterm getAvgXY] - px py
+      incr x $px
+      incr y $py
+      lappend loads $iterm
+    }
+    set x [expr {$x / [llength $pins]}]
+    set y [expr {$y / [llength $pins]}]
+    set input  [[$driver findITerm A] getNet]
+    set copy   [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_eco$pass"]
+    set output [odb::dbNet_create $block "${net_name}_eco$pass"]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "eco: pass %d, clock net %s: %d pins over, %s copied to %s at %.1f %.1f to drive them" \
+      $pass $net_name [llength $pins] [$driver getName] [$copy getName] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  }
+
+  # A new trunk net takes the trunk rule and layers, as the tree's own do.
+  foreach net [trunk_nets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      puts "eco: pass $pass, trunk rule given to [$net getName]"
+      assign_ndr -ndr $::trunk_rule_name -net [$net getName]
+      set_net_routing -layers $::trunk_layers [get_nets [$net getName]]
+    }
+  }
+}
+
 # The incremental route of the repaired nets can detour a net that it
 # routes again far enough to break its slew limit (leine_acq, 1.36 ns
 # at a lane register). Such nets are repaired on the new extraction and
@@ -57,6 +136,10 @@ report_slack "before"
 set eco_passes [expr {$edits eq "" ? 3 : 1}]
 set eco_pass 1
 while 1 {
+  # Trunk nets keep to their layers in every pass, new ones included. A
+  # trunk net that a second pass routed again took a TopMetal1 run.
+  set_net_routing -layers $trunk_layers [get_nets [lmap net [trunk_nets] {$net getName}]]
+
   # Cells as they stand, to find what the edits add, resize or move
   array unset before
   array set before {}
@@ -71,10 +154,16 @@ while 1 {
     source $edits
   } elseif {$eco_pass == 1} {
     repair_design -slew_margin $slew_margin
+    repair_clock_slew $eco_pass
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
   } else {
+    # A grown or copied clock driver moves clock arrivals, so setup and
+    # hold are repaired again behind it.
     repair_design -slew_margin $slew_margin
+    repair_clock_slew $eco_pass
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
   }
 
   # Repair can split an input port's net and leave registers on the port
