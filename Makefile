@@ -737,7 +737,7 @@ signoff:
 	rm -rf $(STAMP_DIR) $(SYNTH_DIR) $(FLOW_OUT) $(SIGNOFF_DIR)
 	$(MAKE) view
 	$(MAKE) place finish THREADS=$(THREADS)
-	$(MAKE) trunk-report clock-report spare-report equiv-final THREADS=$(THREADS)
+	$(MAKE) trunk-report clock-report spare-report equiv-final reset-domains THREADS=$(THREADS)
 	$(MAKE) scan-sim x-sim NETCHECK_DESIGN=$(FLOW_OUT)/leine_acq.def
 	$(MAKE) route-check reset-race THREADS=$(THREADS)
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); \

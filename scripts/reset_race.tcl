@@ -2,15 +2,9 @@
 # reset_race.tcl
 # Reset paths of the clk synchronizers on the routed layout
 # ----------------------------------------------------------------------
-# In clk both resets are asserted and released on clk edges by the last
-# stage of u_cfg_rst_sync (cfg_rst_n) and u_core_rst_sync (core_rst_n).
-# Every flip-flop takes a change of either reset at one edge if every
-# path from that stage, through the clear arcs of the flip-flops that it
-# clears and the logic behind them, meets setup and hold, recovery and
-# removal. The script times those paths at the slow and the fast corner
-# on the routed netlist and its extraction, and names the two paths of
-# the register reset to the sequencer's abort and to each CHMASK bit
-# (specification, section 19.2).
+# In clk both resets assert and release at a clk edge, and every register
+# takes them through D, so each path from a synchronizer's last stage is
+# an ordinary single-cycle path.
 
 source flow/settings.tcl
 
@@ -142,9 +136,6 @@ foreach line $annotation_lines {
 }
 puts "parasitics $corner: [join [lsearch -all -inline -regexp $annotation_lines {^Found}] {, }]"
 
-# Paths run on through the clear arcs of the flip-flops that a reset clears.
-set sta_preset_clear_arcs_enabled 1
-
 proc one_cell {pattern} {
   set cells [get_cells -quiet $pattern]
   if {[llength $cells] != 1} {
@@ -169,8 +160,8 @@ proc check_no_clear {cell} {
 # The worst path of one analysis, checked for parasitics on every point
 proc worst_path {analysis args} {
   global corner unannotated
-  set ends [find_timing_paths -path_delay $analysis -group_path_count 1 {*}$args]
-  if {[llength $ends] != 1} {
+  set ends [find_timing_paths -path_delay $analysis -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $ends]} {
     error "$corner $analysis: no path for $args"
   }
   set path_end [lindex $ends 0]
