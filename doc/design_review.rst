@@ -438,18 +438,18 @@ signed off, and is mended in release 2.1.
    | H1   | Both resets were asserted asynchronously | high     | In clk both resets pass through          | make reset-domains on    |
    |      | in clk, and the engine, the register     |          | synchronizers whose stages are plain     | both levels, no finding  |
    |      | file and the bridge take them, or        |          | flip-flops, so they assert as well as    | (the 40 holding          |
-   |      | flip-flops that they clear, as data. One |          | release at clk edges and every flip-flop | registers allowed with   |
-   |      | clk edge could take a register reset at  |          | takes them at one edge on a timed path.  | their reason); on        |
-   |      | the sequencer's state and miss it at     |          | rst_n masks s_ready and d_valid at the   | release 2.0's netlists   |
-   |      | buf_release, so the buffer stayed full   |          | ports at once and reaches no D input.    | it lists 2,387           |
-   |      | and s_ready stayed 0 until rst_n; or     |          | The UPDATE copy waits for core_rst_n to  | (leine_acq) and 2,415    |
-   |      | miss it at scan_abort, so a masked       |          | rise. reg_clk keeps asynchronous         | (leine_acq8) storage     |
-   |      | channel's record was sent. A core reset  |          | assertion; its holding registers, which  | elements, and make       |
-   |      | with UPDATE pending could copy part of   |          | carry no reset, are loaded whole at the  | reset-domains-fault      |
-   |      | the shadow settings, so later candidates |          | edge that raises req_level and read by   | fails with 351. make     |
-   |      | ran on a mix of two sets.                |          | clk only after it.                       | reset-race on both       |
-   |      |                                          |          |                                          | layouts. The locked      |
+   |      | flip-flops that they clear, as data. One |          | release at clk edges, and every register | registers allowed with   |
+   |      | clk edge could take a register reset at  |          | in clk takes them through D on a timed   | their reason); on        |
+   |      | the sequencer's state and miss it at     |          | path. rst_n masks s_ready and d_valid at | release 2.0's netlists   |
+   |      | buf_release, so the buffer stayed full   |          | the ports at once and reaches no D       | it lists 3,267           |
+   |      | and s_ready stayed 0 until rst_n; or     |          | input. The UPDATE copy waits for         | (leine_acq) and 3,299    |
+   |      | miss it at scan_abort, so a masked       |          | core_rst_n to rise. reg_clk keeps        | (leine_acq8), and make   |
+   |      | channel's record was sent. A core reset  |          | asynchronous assertion; its holding      | reset-domains-fault      |
+   |      | with UPDATE pending could copy part of   |          | registers, which carry no reset, are     | fails with 968. make     |
+   |      | the shadow settings, so later candidates |          | loaded whole at the edge that raises     | reset-race on both       |
+   |      | ran on a mix of two sets.                |          | req_level and read by clk only after it. | layouts. The locked      |
    |      |                                          |          |                                          | testbench, reset cases   |
    |      |                                          |          |                                          | included, on both        |
    |      |                                          |          |                                          | levels.                  |
    +------+------------------------------------------+----------+------------------------------------------+--------------------------+
+

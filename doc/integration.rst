@@ -300,8 +300,8 @@ The chip must take the following into account when it uses the views:
   register port crossings and every internal path are signed off in the
   block alone.
 - The ``rst_n`` and ``reg_rst_n`` arcs fold in the clock latency, so they
-  must not be used to judge the reset bound. The resets are asynchronous
-  and are timed to the pin only.
+  must not be used to judge the reset bound. The reset pins are
+  asynchronous and are timed to the pin only.
 - The models carry no clock reconvergence credit, so output slack through
   a model reads up to 0.37 ns lower than in the block's own timing.
 - The ``r_*`` inputs run over the macros to the south edge and present up

@@ -675,10 +675,9 @@ steady spacing of records from back-to-back candidates with all built lanes on a
 Each reset passes through a two-stage synchronizer of each clock that it
 reaches. In ``reg_clk`` it is asserted at once and released at ``reg_clk``
 edges. In ``clk`` it is asserted as well as released at ``clk`` edges: a
-reset that falls between two ``clk`` edges reaches the engine and the
-register file just after the second edge that follows (the third if the
-synchronizer resolves late), and every flip-flop there takes it at one
-edge. ``s_ready`` and ``d_valid`` fall with ``rst_n`` at once. With
+reset that falls between two ``clk`` edges is taken by every register of
+the engine and the register file at one edge, the third that follows (the
+fourth if the synchronizer resolves late). ``s_ready`` and ``d_valid`` fall with ``rst_n`` at once. With
 ``test_mode`` = 1 the reset pins reach the flip-flops directly. The table
 below gives what each reset does alone. No port accepts a transfer while
 the logic behind it is in reset.

@@ -244,10 +244,12 @@ Each reset pin passes through a two-stage ``reset_sync`` of each clock
 that it reaches, which gives four synchronized resets. In ``clk`` the
 synchronizer's two stages are plain flip-flops (``ASYNC_ASSERT`` = 0), so
 ``core_rst_n`` and ``cfg_rst_n`` fall as well as rise just after a ``clk``
-edge. The engine, the register file and ``reg_bridge`` take each other's
-state, and ``cfg_rst_n`` and ``core_rst_n`` themselves, as data; a reset
-that changed inside a ``clk`` cycle could be taken by one of those
-flip-flops and missed by another at the same edge. In ``reg_clk``, which
+edge, and every register in ``clk`` takes them through its D input. The
+engine, the register file and ``reg_bridge`` take each other's state, and
+``cfg_rst_n`` and ``core_rst_n`` themselves, as data. A reset that changed
+inside a ``clk`` cycle, or a clear pin at the end of a buffer tree, could
+be taken by one of those flip-flops and missed by another at the same
+edge. In ``reg_clk``, which
 may run slowly, the reset clears both stages at once (``ASYNC_ASSERT`` =
 1) and is released on ``reg_clk`` edges; ``reg_port`` is the only unit
 there, and its holding registers, which carry no reset, reload the fields
@@ -268,11 +270,12 @@ The synchronized resets are listed below.
 
 A reset pin that falls between ``clk`` edges E0 and E1 is taken by the
 first stage at E1, or at E2 if that stage resolves late, and the
-synchronized reset falls just after the next edge. Flip-flops with a clear
-pin are cleared there, and flip-flops that take the reset through D, such
-as ``CHMASK``, the sequencer's abandon and CORE_RESET, take it at the edge
-after. Both paths start at the synchronizer's last stage and are timed
-against one ``clk`` period like any other path (``make reset-race``).
+synchronized reset falls just after the next edge. Every register in
+``clk`` takes it at the edge after, E3, on a path from the
+synchronizer's last stage that is timed against one ``clk`` period like
+any other (``make reset-race``). A register behind a clock gate takes it
+at the first edge that its gate passes; every gate enable is 1 in reset,
+so that is E4 at the latest.
 ``rst_n`` also masks ``s_ready`` and ``d_valid`` at the ports, so that
 neither port offers a transfer from the moment ``rst_n`` falls; the pin
 reaches no D input. A sample beat that the loader takes, or a record that
@@ -284,10 +287,14 @@ first ``clk`` edge after the core leaves reset.
 ``make reset-domains`` lists every flip-flop, clock gate and macro of the
 synthesized netlist whose data inputs an asynchronously asserted reset
 reaches, directly or through a flip-flop that it clears, with
-``test_mode`` and ``scan_en`` at 0. It fails on any that is neither the
-first stage of a synchronizer nor named with its reason in
-tests/reset_domains.allow, which holds only ``reg_port``'s holding
-registers. ``make reset-domains-fault`` builds the RTL with the register
+``test_mode`` and ``scan_en`` at 0. For the two ``clk`` resets it also
+lists every storage element with a reset of its own whose data inputs a
+flip-flop that the ``clk`` reset clears through a clear pin reaches. It
+fails on any that is neither the first stage of a synchronizer nor named
+with its reason in tests/reset_domains.allow, which holds only
+``reg_port``'s holding registers. Synthesis keeps the boundary of
+``reset_sync``, so that no gate merges a reset pin's test bypass with the
+logic that takes the reset through D. ``make reset-domains-fault`` builds the RTL with the register
 reset asserted asynchronously in ``clk`` again and must see the check
 fail.
 
@@ -668,7 +675,8 @@ of each level, as revision 1 (section 18).
 
 Revision B (release 2.0, section 19) is a new base of all layers. Its RTL
 carries the channel record mask of revision 1, with CHMASK cleared
-through D, and the clock gates of section 19.3.
+through D, and the clock gates of section 19.3. From release 2.1 every
+register in ``clk`` takes its reset through D (section 6).
 
 
 15. Sign-off
@@ -1315,10 +1323,10 @@ the mask nets of the metal fix (section 18.2).
 
 ``make reset-race`` times, on the routed layout at the slow and fast
 corners, the worst setup and hold path from the last stage of each
-``clk`` synchronizer (``cfg_rst_n`` and ``core_rst_n``) through the clear
-arcs of the flip-flops that it clears, and the paths from ``cfg_rst_n``
-to D of ``scan_abort`` and of each ``CHMASK`` bit. It fails if any slack
-is zero or less. The register reset must span at least two ``clk`` edges
+``clk`` synchronizer (``cfg_rst_n`` and ``core_rst_n``), and the paths
+from ``cfg_rst_n`` to D of ``scan_abort`` and of each ``CHMASK`` bit. It
+fails if any slack is zero or less, or if either last stage has a clear
+pin. The register reset must span at least two ``clk`` edges
 to reach the register file, which the minimum length of the Leine-ACQ
 interface document, section 10.3, gives five times over.
 
