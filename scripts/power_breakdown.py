@@ -18,11 +18,13 @@ SHARED_LOGIC = "shared logic"
 TOP_LEVEL    = "top-level glue"
 SPARES       = "spares"
 FILL         = "fill"
+UNLOADED     = "tie cells without a load"
 
 UNIT_NAME    = re.compile(r"^(u_[A-Za-z0-9_]+(\[\d+\])?)(\.|$)")
 REGISTER     = re.compile(r"^sg13g2_(s?df|dl[hl])")
 CLOCK_GATE   = re.compile(r"^sg13g2_s?lgcp_")
 TREE_CELL    = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+TIE_CELL     = re.compile(r"^sg13g2_tie")
 
 
 def fail(message):
@@ -288,6 +290,14 @@ class Design:
                 break
             pending = left
 
+        # A tie cell whose net reaches no pin serves nothing. It is counted
+        # under a name of its own and listed, so that it is not hidden.
+        self.unloaded = sorted(inst for inst in loose if TIE_CELL.match(self.components[inst])
+                               and not self.inputs[inst]
+                               and all(not self.loads[net] for net in self.drives[inst]))
+        for inst in self.unloaded:
+            self.unit_of[inst] = UNLOADED
+        loose = [inst for inst in loose if inst not in self.unit_of]
         if loose:
             fail("%d instances have no unit, such as %s" % (len(loose), ", ".join(sorted(loose)[:5])))
         self.kinds = kinds
@@ -313,7 +323,7 @@ class Design:
 # ----------------------------------------------------------------------
 
 def unit_order(unit):
-    special = [TOP_LEVEL, SHARED_LOGIC, SHARED_TREE, SPARES, FILL]
+    special = [TOP_LEVEL, SHARED_LOGIC, SHARED_TREE, SPARES, FILL, UNLOADED]
     if unit in special:
         return (1, special.index(unit), 0, unit)
     match = re.match(r"^(.*)\[(\d+)\]$", unit)
@@ -406,6 +416,9 @@ def main():
 
     if abs(grand - table_total) > 1e-9 * max(1.0, abs(table_total)):
         fail("rows sum to %.6f mW, the table to %.6f mW" % (grand * 1000.0, table_total * 1000.0))
+    if design.unloaded:
+        lines.append("")
+        lines.append("Tie cells without a load: %s" % ", ".join(design.unloaded))
     lines.append("")
     lines.append("POWER BREAKDOWN PASS: %d instances, %.3f mW, equal to the table's total" % (len(seen), table_total * 1000.0))
 
