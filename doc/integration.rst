@@ -145,7 +145,8 @@ delay is 0 ns on every port, so the chip needs no hold delay at the
 boundary. The block is timed with each input driven by ``sg13g2_buf_2`` and
 each output loaded with 20 fF. A weaker driver or a larger load needs the
 block to be timed again. Every output of the block comes straight from a
-flip-flop.
+flip-flop, except ``s_ready`` and ``d_valid``, which pass one AND gate
+with ``rst_n`` so that they fall with the reset pin.
 
 
 4. Power
@@ -164,8 +165,8 @@ They assume both clocks at 25 MHz, every flip-flop output toggling in half
 of the shift cycles, and the SRAMs not selected. The SRAM enables come from
 flip-flops, so random patterns can select them during shift, and that case
 was not estimated. The table is that of revision B, the layouts of
-release 2.0. Sign-off's own power check gives 139.94 mW for ``leine_acq``
-and 188.24 mW for ``leine_acq8`` at the slow corner in func, 0.28% and
+release 2.1. Sign-off's own power check gives 139.29 mW for ``leine_acq``
+and 187.52 mW for ``leine_acq8`` at the slow corner in func, 0.28% and
 0.27% above the table, because it reads the SRAM views with combinational
 output arcs.
 
@@ -175,12 +176,12 @@ output arcs.
    Mode   Corner           ``leine_acq``   ``leine_acq8``  ``leine_acq``   ``leine_acq8``
                            total (mW)      total (mW)      current (mA)    current (mA)
    =====  ===============  ==============  ==============  ==============  ==============
-   func   slow_1p08V_125C  139.55          187.73          129.2           173.8
-   func   typ_1p20V_25C    169.37          227.73          141.1           189.8
-   func   fast_1p32V_m40C  209.97          282.66          159.1           214.1
-   shift  slow_1p08V_125C  58.75           74.05           54.4            68.6
-   shift  typ_1p20V_25C    69.92           87.59           58.3            73.0
-   shift  fast_1p32V_m40C  86.59           108.14          65.6            81.9
+   func   slow_1p08V_125C  138.91          187.02          128.6           173.2
+   func   typ_1p20V_25C    168.57          226.89          140.5           189.1
+   func   fast_1p32V_m40C  209.00          281.75          158.3           213.5
+   shift  slow_1p08V_125C  58.48           74.65           54.1            69.1
+   shift  typ_1p20V_25C    69.62           88.33           58.0            73.6
+   shift  fast_1p32V_m40C  86.22           109.03          65.3            82.6
    =====  ===============  ==============  ==============  ==============  ==============
 
 The SRAMs take 34.4 mW of ``leine_acq``'s and 59.8 mW of ``leine_acq8``'s
@@ -197,9 +198,9 @@ grid up to these pins within the 2.5% budget.
    ==================================  ==================  ==================
    Figure                              ``leine_acq``       ``leine_acq8``
    ==================================  ==================  ==================
-   Drop of the block, VDD and VSS      1.021 mV (0.0945%)  0.934 mV (0.0865%)
+   Drop of the block, VDD and VSS      0.907 mV (0.0840%)  0.847 mV (0.0784%)
    Budget, 2.5% of 1.08 V              27.00 mV            27.00 mV
-   Left to the chip's grid             25.98 mV (2.405%)   26.07 mV (2.414%)
+   Left to the chip's grid             26.09 mV (2.416%)   26.15 mV (2.422%)
    ==================================  ==================  ==================
 
 Only the slow corner in func was analysed for IR drop. The fast corner in
@@ -439,8 +440,12 @@ from revision 1 by its own ID code, which changes with the mask set. A
 metal fix of revision B takes REVISION 2.
 
 The chip takes the new views of the level that it carries. The LEF
-outline and pins equal revision 1's (``make lef-compare``), and the
-timing models, netlist, SPEF and GDS are new. The power that the chip's
+outline and pins equal revision 1's (``make lef-compare`` on release
+2.0), and the timing models, netlist, SPEF and GDS are new. Release 2.1
+changes the views again, because every register in ``clk`` takes its
+reset through D (section 2): its timing models add an arc from ``rst_n``
+to ``s_ready`` and ``d_valid``, and the power figures below are those of
+release 2.1. The power that the chip's
 budget needs is given in the next table, at the slow corner in func. The
 workload figure is sign-off's, on the testbench's workload run. The idle
 figure comes from the idle simulation of the specification, section 19.4:
@@ -452,8 +457,8 @@ high and the register port quiet.
    ==============  ==================  ==================  ==============  ==============
    Level           Workload, rev. 1    Workload, rev. B    Idle, rev. 1    Idle, rev. B
    ==============  ==================  ==================  ==============  ==============
-   ``leine_acq``   145.80 mW           139.94 mW           31.46 mW        17.26 mW
-   ``leine_acq8``  193.28 mW           188.24 mW           32.29 mW        17.62 mW
+   ``leine_acq``   145.80 mW           139.29 mW           31.46 mW        17.02 mW
+   ``leine_acq8``  193.28 mW           187.52 mW           32.29 mW        17.77 mW
    ==============  ==================  ==================  ==============  ==============
 
 The power by corner and mode of section 4 is that of revision B (``make

@@ -395,9 +395,11 @@ after the uncertainty of 0.24 ns.
    =========  ========  ===========  ============  ==================
 
 Minimum delays are 0 ns. Inputs are driven by ``sg13g2_buf_2`` and outputs
-loaded with 20 fF. Every output comes from a flip-flop. A combinational
-``s_ready`` would have 8.0 - 4.0 - 4.0 - 0.24 = -0.24 ns, which is why the
-loader has a one-beat holding register and a registered ``s_ready``.
+loaded with 20 fF. Every output comes from a flip-flop, and ``s_ready``
+and ``d_valid`` then pass one AND gate with ``rst_n`` (section 6). A
+``s_ready`` computed from ``s_valid`` would have 8.0 - 4.0 - 4.0 - 0.24 =
+-0.24 ns, which is why the loader has a one-beat holding register and a
+registered ``s_ready``.
 
 
 10. Floorplan

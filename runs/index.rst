@@ -98,6 +98,17 @@ figure. The record of each run is named in the last column.
    82   c70c743     6      sign-off   +0.166    0          +0.074    -          0     3.198       gates_rev_b.rst
    83   ee9aaea     8      release    +0.209    0          +0.027    -          0     3.534       release_2.0.rst
    84   ee9aaea     6      release    +0.166    0          +0.074    -          0     3.198       release_2.0.rst
+   85   81eb420     6      sign-off   +0.266    0          +0.072    -          -     -           release_2.1.rst
+   86   work tree   6      ECO        +0.265    0          +0.072    0          0     -           release_2.1.rst
+   87   work tree   8      ECO        +0.155    0          +0.070    0          0     -           release_2.1.rst
+   88   work tree   8      routed     +0.041    0          +0.063    0          -     -           release_2.1.rst
+   89   work tree   6      ECO        +0.184    0          +0.054    0          0     -           release_2.1.rst
+   90   work tree   8      ECO        +0.199    0          +0.061    0          0     -           release_2.1.rst
+   91   work tree   8      ECO        +0.207    0          -0.006    0          0     -           release_2.1.rst
+   92   43680c1     8      sign-off   +0.208    0          +0.067    -          0     3.562       release_2.1.rst
+   93   43680c1     6      sign-off   +0.195    0          +0.074    -          0     3.206       release_2.1.rst
+   94   bf45532     8      release    +0.208    0          +0.067    -          0     3.562       release_2.1.rst
+   95   bf45532     6      release    +0.195    0          +0.074    -          0     3.206       release_2.1.rst
    ===  ==========  =====  =========  ========  =========  ========  =========  ====  ==========  ======================
 
 Area is the placed design area (standard cells and macros), from the layout
@@ -111,6 +122,21 @@ corner up to 0.09 ns lower. The DRC column is the router's count, and for sign-o
 rows KLayout's, which runs 21 and 23 did not run. From run 20 on, ECO rows
 use sign-off's extraction of the routed DEF. runs/signoff.csv holds the
 figures of the last recorded sign-off run, which the record check compares.
+
+Runs 85 to 95 are the layouts of the reset mend of release 2.1, recorded
+in release_2.1.rst. Run 85 ran sign-off's crossings, electrical and
+timing checks on the first layout of ``81eb420`` and failed electrical
+(1.361 ns of slew at a net that the ECO's route had detoured). Runs 86
+and 87 are the layouts of that RTL with the ECO's second pass, on which
+the timed clear arcs gave -0.818 and -0.665 ns from the reset
+synchronizers, so every ``clk`` register was given its reset through D.
+Run 88 stopped in the ECO stage on three clock pins over their slew
+limit. Runs 89 and 90 failed the reset-value simulation and the trunk
+report (``leine_acq``) and the clock skew limit (``leine_acq8``, 0.655
+ns), and run 91 left hold at -0.006 ns after the ECO's second pass; each
+led to a change of the flow described in release_2.1.rst. Runs 92 and 93
+are the whole runs with --record, and runs 94 and 95 ``make signoff
+SIGNOFF_FLAGS=--release`` in clean clones.
 
 Rows 12 on are the layout of the fixed outline. Their records are
 closure.rst (layout runs, trunk report, extra DRC rules), timing_record.rst
