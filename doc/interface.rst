@@ -741,9 +741,11 @@ which is ten ``clk`` cycles. The testbench uses this length.
 
 Assertion is asynchronous in ``reg_clk``, so any pulse that reaches the
 ``reg_port`` flip-flops clears them. In ``clk`` both resets are asserted
-at ``clk`` edges, so ``clk`` must run while either reset is low, and a
-reset reaches the engine and the register file only if it spans at least
-two ``clk`` edges, which the minimum gives five times over.
+at ``clk`` edges, so ``clk`` must run while either reset is low. The
+registers behind a clock gate take a reset one ``clk`` edge after the
+others, so the synchronized reset must stay low over two edges, which
+the minimum gives five times over. A pulse shorter than the minimum can
+reset part of the registers and leave the rest, and is not allowed.
 The minimum is a margin set by the slower clock. A pulse of two ``reg_clk``
 periods spans at least two rising edges of ``reg_clk`` and ten of ``clk``.
 A reset that meets a clock edge at assertion is therefore still held over

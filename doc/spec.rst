@@ -275,7 +275,10 @@ synchronized reset falls just after the next edge. Every register in
 synchronizer's last stage that is timed against one ``clk`` period like
 any other (``make reset-race``). A register behind a clock gate takes it
 at the first edge that its gate passes; every gate enable is 1 in reset,
-so that is E4 at the latest.
+so that is E4 at the latest. A reset pin pulse that keeps the
+synchronized reset low over one edge only can therefore leave the gated
+registers out of reset, which the minimum length of the Leine-ACQ
+interface document, section 10.3, excludes.
 ``rst_n`` also masks ``s_ready`` and ``d_valid`` at the ports, so that
 neither port offers a transfer from the moment ``rst_n`` falls; the pin
 reaches no D input. A sample beat that the loader takes, or a record that
