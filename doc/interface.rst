@@ -18,9 +18,10 @@ ID register and the LANE_EN bits that count, never a result.
 1. Ports
 ========
 
-Every functional output is driven directly by a flip-flop. The ports are
-listed in the table below. The edge column gives the side of the outline
-where the pin is placed.
+Every functional output is driven directly by a flip-flop, except
+``s_ready`` and ``d_valid``, which pass one AND gate with ``rst_n`` (section
+10.1). The ports are listed in the table below. The edge column gives the
+side of the outline where the pin is placed.
 
 .. table:: Ports of leine_acq
 
